@@ -24,25 +24,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline at 63% utilization and 1.4 wide to 1 tall. Taps count too: one for every 50 um of
-# row, since neighbouring rows take turns at a 25 um pitch, and an end cap at each row end. Beside
-# the macro row the rows are cut into pieces (edge strips and channels), which adds about seven
-# cells to each of those rows.
+# Outline, fixed at RTL freeze: 927 rows of 6489 sites, a core of 350.406 by 250.290 um, and a
+# 1.08 um margin, a die of 352.566 by 252.450 um (89,005 um2, against the specification's goal of
+# at most 89,010 um2). These figures came from 63% starting utilization and 1.4 wide to 1 tall on
+# the frozen RTL; they are written here as numbers so that a later synthesis can no longer move the
+# outline. The utilization that this outline gives is printed below for the log. Taps count in it:
+# one for every 50 um of row, since neighbouring rows take turns at a 25 um pitch, and an end cap
+# at each row end; beside the macro row the rows are cut into pieces (edge strips and channels),
+# which adds about seven cells to each of those rows.
 set site_width 0.054
 set row_height 0.27
-set utilization 0.63
-set aspect 1.4
+set rows 927
+set sites 6489
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 set tap_area [expr {0.108 * $row_height}]
 set macro_height [expr {max([microns [[$db findMaster fakeram7_2048x39] getHeight]], 2 * [microns [[$db findMaster fakeram_256x128] getHeight]])}]
-set tap_cells 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {($cell_area + $macro_area + $tap_cells * $tap_area) / $utilization}]
-    set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
-    set sites [expr {int(round($rows * $row_height * $aspect / $site_width))}]
-    set core_width [expr {$sites * $site_width}]
-    set core_height [expr {$rows * $row_height}]
-    set tap_cells [expr {$rows * ($core_width / 50.0 + 2) + 7 * $macro_height / $row_height}]
-}
+set tap_cells [expr {$rows * ($core_width / 50.0 + 2) + 7 * $macro_height / $row_height}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

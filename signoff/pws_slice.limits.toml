@@ -75,3 +75,9 @@ against = "pin"
 [[goal]]
 figure = "bench_packets_per_cycle"
 min = 0.5
+
+# outline fixed at RTL freeze: a core of 350.4 by 250.3 um at 63% starting utilization and 1.4:1,
+# with its 1.08 um margin, about 352.57 by 252.45 um of die
+[[goal]]
+figure = "die_area_um2"
+max = 89010
