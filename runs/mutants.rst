@@ -1,0 +1,119 @@
+Surviving mutant 105 of the header extractor
+============================================
+
+Sign-off's mutant check lets mutant 105 survive. In the mutated netlist the
+load select of ``u_extract.s1_label_offset`` is ``s0_op != OP_IDLE`` ORed with
+the mutant's select bit, so the register loads the label offset of the S0
+metadata on every lookup clock instead of only behind a valid op. We had
+argued that the S1 fields only matter while ``s1_op`` is valid, so the mutant
+would be harmless. This record gives the proofs of that claim and what they
+leave open.
+
+The proofs run on ``formal/extract_miter.sv``, which instantiates
+``pws_extract`` and a mutated copy with shared inputs. ``make formal`` writes
+each mutated copy into ``build/formal/mutants`` with ``formal/mutate.py``,
+which replaces one line after checking its text, and never touches
+``rtl/``. Reset is held in the first cycle, and after that every input is
+free, including further resets. The data registers have no reset, so both
+sides start from any state, except in the port case, where both start at zero
+so that only the change can make a difference. The solver is SymbiYosys
+(``formal/extract.sby``, sby 0.68, Yosys 0.69 with ``read_slang``) in prove
+mode, with k-induction in Yices 2.7 and ABC's ``pdr`` running side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 14 14
+
+   * - case
+     - mutant
+     - claim
+     - result
+     - time
+   * - fields
+     - line 64 forced to ``if (1'b1)``, so every S1 field loads on every
+       cycle
+     - ``s1_op`` equal at every cycle, the 12 fields equal while
+       ``s1_op != OP_IDLE``
+     - PASS
+     - 2 s
+   * - label
+     - only ``s1_label_offset`` loads on every cycle, as in sign-off's
+       mutant 105
+     - as fields
+     - PASS
+     - 2 s
+   * - ports
+     - as fields
+     - every output port equal at every cycle
+     - FAIL at step 1
+     - 1 s
+   * - stuck
+     - ``s1_label_offset`` never loads (line 73 holds its own value)
+     - as fields
+     - FAIL at step 2
+     - 1 s
+
+The whole ``make formal`` took 7 to 12 s. The fields case was proved by
+k-induction with a depth of 6, and ``pdr`` alone proved it as well in 1.7 s.
+From the logs:
+
+::
+
+  [build/formal/fields] summary: engine_0 (smtbmc yices) returned pass for induction
+  [build/formal/fields] summary: successful proof by k-induction.
+  [build/formal/fields] DONE (PASS, rc=0)
+  [build/formal/stuck] summary:   failed assertion extract_miter.label_offset_equal at extract_miter.sv:107.9-107.85 step 2
+  [build/formal/stuck] DONE (FAIL, rc=2)
+
+The claim holds with no input assumption, so no rule of the interface
+document is needed. The condition is on the outputs instead. The mutant is
+not equivalent at the module's ports, and the port case shows this at once.
+While reset is held with an idle op and an all-zero header, the mutant loads
+that header, and one cycle later its ``s1_malformed``, ``s1_ttl_expired``,
+``s1_short_cw`` and ``s1_short_rtp`` are 1 where the real module still holds
+its start value. ``s1_op`` is idle on both sides:
+
+::
+
+  step core_reset s0_op u_real.label_offset u_real.s1_op u_mutant.s1_op u_real.s1_label_offset u_mutant.s1_label_offset u_real.s1_malformed u_mutant.s1_malformed
+     0          1     0                   0            0              0                      0                        0                   0                     0
+     1          0     0                   0            0              0                      0                        0                   0                     1
+
+In the slice the mutant reloads its fields in every cycle in which the
+lookup clock runs while ``s0_op`` is idle. ``s0_meta`` follows ``in_meta`` on
+every ingress edge, so the later beats of a packet and the gaps between
+packets change it.
+The stuck case is the check on the check. A host op with label offset 7
+enters at step 1, the real ``s1_label_offset`` is 7 at step 2, and the stuck
+copy still holds its start value.
+
+What is proved is therefore that mutant 105 changes ``s1_label_offset`` only
+behind an idle op. That nothing reads it there is still only our reading of
+the RTL. The offset rides with its op through S2 to S5 in ``pws_lookup`` and
+S6 to S8 in ``pws_context`` into ``desc.payload_start``. The packet FIFO
+stores a descriptor only under ``desc_valid``, but passes ``desc`` through to
+``head_desc`` while it holds no head. The egress copies ``head_desc`` into
+``rp_desc`` in every idle cycle whether ``head_valid`` is high or not. The
+TDM buffer reads ``rp_desc.payload_start`` at the first beat of a repacked
+packet, which comes one cycle after the egress left idle with a valid head,
+so it should always see that head's value. A proof of this needs the whole
+slice with its gated clocks, or a chain of stage-by-stage proofs with these
+qualifiers, and neither was attempted. If it were wrong, the stimulus that
+would show it is repacked traffic of single-beat packets with idle gaps in
+which the FIFO holds no head, and in which ``in_meta`` carries another label
+offset on the gap cycles. The repacked payload would then be shifted wrongly.
+
+The equivalence checker was tried first (``make formal-extract-equiv``, with
+its command lines and output in ``tools/formal.mk``). It compares the RTL with
+a mapped netlist of the mutant. With registers paired it reported the inputs
+of all 104 field registers as different. Compared from reset at every port,
+it found the real difference (``s1_key`` in the third frame). On a reference
+whose S1 fields are x while the op is idle, which states the fields claim, it
+gave no answer after about 90 s on four threads, because it found no relation
+between the registers. This is why the open solver stands in for it here.
+
+Mutant 12 (``host_latched`` stuck at 1 in ``busy_lookup``) was not taken up.
+It keeps the lookup group's root gate open, so it changes power and not
+function. The specification (Clocks and clock gating) asks that only the
+ungated branch be clocked at idle, which is a rule about activity and not
+about port values.
