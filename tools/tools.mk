@@ -7,7 +7,8 @@ SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl $(BUILD)/synth.v $(BUILD)/reports con
 
 # layout: laypnr runs each stage script under flow/, with the build folder in $BUILD
 LAYOUT_TOOL = laypnr
-LAYOUT = BUILD=$(BUILD) $(LAYOUT_TOOL) -threads 8 -no_splash -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT = BUILD=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads 8 -no_splash -exit
 
 # GDS merge: KLayout's Python module streams the DEF with the platform's layer map and the cells'
 # own layouts
@@ -36,6 +37,6 @@ SCAN_SIMULATOR = $(SIM_FOURSTATE) --threads 4 --build-threads 4 -nospecify
 # Project targets (scripts/*.tcl): laypnr sessions on four threads. The idle-power target runs the
 # workload on the layout's netlist in poppy, two-state from a random start so that flops without
 # a reset do not carry X, two windows side by side on two threads each.
-TARGET_LAYOUT = BUILD=$(BUILD) $(LAYOUT_TOOL) -threads 4 -no_splash -exit
+TARGET_LAYOUT = BUILD=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads 4 -no_splash -exit
 SIM_NETLIST = poppy sim -nospecify --threads 2 --build-threads 2 --two-state=random:1 --two-state-module $(DESIGN)
 SIM_NETLIST_TOP = --top
