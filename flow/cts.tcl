@@ -378,6 +378,13 @@ close $offsets
 global_connect
 detailed_placement
 
+# scan chains along the built tree, at FF, where hold binds
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+for {set chain 0} {[[ord::get_db_block] findNet scan_chain${chain}_in] ne "NULL"} {incr chain} {
+    reorder_scan_chain $chain ff 5.0 10.0
+}
+
 # Port budgets count from the registers' mean arrival once the tree stands, so the SDC is read
 # again before any repair.
 set ::clock_tree_built 1
@@ -387,20 +394,33 @@ estimate_parasitics -placement
 save_stage 4_1_tree
 stage_report "clock tree, before repair" $reports/cts_tree.txt
 
-# repair at both corners
+# Repair at both corners. Hold repair aims just under zero slack, on top of the SDC's 8 ps of
+# uncertainty: at zero or above, the layout tool also pads hundreds of ends that meet hold
+# narrowly, and the routed design is repaired again on extracted wires anyway.
 repair_timing -setup -setup_margin 10
 estimate_parasitics -placement
 # The HB delay cells, which the flow otherwise bars with the other weak xp cells, give more delay
 # per area than the smallest buffer and keep hold buffers within their share of cell area.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 10 -hold_beyond 0
+port_hold_margin
+repair_hold cts -hold_margin -0.01
 detailed_placement
 check_placement
 estimate_parasitics -placement
-
-save_stage 4_cts
 stage_report "clock tree, repaired" $reports/cts_summary.txt
 report_clock_skew -corner ss > $reports/cts_skew.txt
 report_checks -corner ss -path_delay max -group_path_count 10 -format full -fields {slew capacitance fanout} -digits 1 \
     > $reports/cts_paths.txt
 report_checks -corner ff -path_delay min -group_path_count 10 -format full -digits 1 > $reports/cts_hold_paths.txt
+
+# In shift mode scan_clk runs every register, and the crossings of the functional mode (the Gray
+# timestamp, the request and acknowledge toggles) become paths on one clock, timed for hold.
+shift_mode
+estimate_parasitics -placement
+repair_hold cts_shift -hold_margin -0.01
+detailed_placement
+check_placement
+estimate_parasitics -placement
+stage_report "clock tree, repaired, shift mode" $reports/cts_shift_summary.txt
+
+save_stage 4_cts

@@ -5,10 +5,12 @@ read_db $build/3_2_stitch.odb
 read_sdc constraints/func.sdc
 wire_models
 
-# scan_en and scan_mode are held by case analysis here, yet scan_en reaches every flop, so its
-# net is buffered too.
+# scan_en and scan_mode are held by case analysis in both modes, so no timing repair sees them.
+# scan_en gets a tree of its own, and repair then buffers what its slew limits still ask for.
+source flow/scan_enable.tcl
+build_scan_enable_tree
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 detailed_placement
 improve_placement
 
@@ -69,7 +71,7 @@ foreach path [lrange [lsort -real -index 0 $worst] 0 9] {
 }
 
 with_output_to_variable congestion {
-    check_routability -allow_congestion -report_file $reports/place_congestion.rpt
+    placement_congestion $reports/place_congestion.rpt
 }
 puts $summary ""
 puts $summary [string trim $congestion]

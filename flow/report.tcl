@@ -47,7 +47,7 @@ proc stage_report {stage file} {
     puts $out "$stage"
     puts $out ""
     puts $out [format "%-6s %-6s %10s %12s %8s" corner check worst_ps tns_ps failing]
-    foreach corner {ss ff} {
+    foreach corner $::corners {
         foreach side {max min} {
             lassign [slack_figures $corner $side] worst total count
             puts $out [format "%-6s %-6s %10.1f %12.1f %8d" $corner [dict get {max setup min hold} $side] $worst $total $count]
@@ -56,8 +56,8 @@ proc stage_report {stage file} {
 
     puts $out ""
     puts $out [format "%-9s %-6s %8s %10s %10s %10s %8s" clock corner sinks min_ps mean_ps max_ps skew_ps]
-    foreach clock {core_clk hclk ts_clk} {
-        foreach corner {ss ff} {
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        foreach corner $::corners {
             set arrivals [register_arrivals $clock $corner]
             if {![llength $arrivals]} continue
             set low [tcl::mathfunc::min {*}$arrivals]
@@ -80,7 +80,7 @@ proc stage_report {stage file} {
         incr cells
         set area [expr {$area + [um2 $master]}]
         if {[string match *_SL [$master getName]]} { incr slvt }
-        if {[string match hold* [$inst getName]]} {
+        if {[odb::dbStringProperty_find $inst hold_repair] ne "NULL"} {
             incr hold_cells
             set hold_area [expr {$hold_area + [um2 $master]}]
         }
@@ -92,4 +92,21 @@ proc stage_report {stage file} {
         [expr {100 * $hold_area / $area}]]
     puts $out [format "%-34s %d, %.2f%% of cells" "SLVT cells" $slvt [expr {100.0 * $slvt / $cells}]]
     close $out
+}
+
+# Router's markers left by the last detailed route, and signal nets with two or more pins and
+# no wire
+proc route_summary {overflow file} {
+    set markers [drt::detailed_route_num_drvs]
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins > 1 && [$net getWire] eq "NULL"} { incr unrouted }
+    }
+    set summary [open $file w]
+    puts $summary "global route overflow: $overflow"
+    puts $summary "router DRC markers: $markers"
+    puts $summary "unrouted nets: $unrouted"
+    close $summary
 }

@@ -28,22 +28,29 @@ if {$overflow > 0} {
     error "route: global route ends with $overflow overflow, see $reports/route_congestion.rpt"
 }
 
-# repair on global routes, then the routes of the cells that moved
+# Repair on global routes, then the routes of the cells that moved. Setup repair goes path by
+# path where the layout tool offers it (tools/), and hold repair aims just under zero slack, as
+# at the clock tree.
 estimate_parasitics -global_routing
 stage_report "global route" $reports/route_global_timing.txt
-# Setup repair goes path by path (-few_cells): its default resizes cells across the die before
-# detailed routing, which at one run upset hold at 199 ends and cost 4,600 hold buffers. It keeps
-# the port buffers, which sign-off wants at every port. Hold repair aims at the margin and not
-# past it, where the default had padded 5,900 ends for 39 that missed.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -few_cells -skip_buffer_removal
+repair_timing -setup -setup_margin 5 {*}$repair_setup_options
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 8 -hold_beyond 0
+port_hold_margin
+repair_hold route -hold_margin -0.01
+detailed_placement
+estimate_parasitics -global_routing
+stage_report "global route, repaired" $reports/route_global_repaired.txt
+
+# shift mode, as at the clock tree
+shift_mode
+estimate_parasitics -global_routing
+repair_hold route_shift -hold_margin -0.01
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-stage_report "global route, repaired" $reports/route_global_repaired.txt
+stage_report "global route, repaired, shift mode" $reports/route_global_shift.txt
 
 # ASAP7's technology LEF carries no antenna rules and the kit no diode cell, so any count here
 # means the rules changed, and the stage stops rather than route past it.
@@ -56,25 +63,4 @@ if {$antennas > 0} {
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 save_stage 5_route
 
-# router's markers on the saved route
-detailed_route -check_only -output_drc $reports/route_drc_check.rpt
-set report [open $reports/route_drc_check.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
-# signal nets with two or more pins and no wire
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$pins > 1 && [$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-
-set summary [open $reports/route_summary.txt w]
-puts $summary "global route overflow: $overflow"
-puts $summary "router DRC markers: $markers"
-puts $summary "unrouted nets: $unrouted"
-close $summary
+route_summary $overflow $reports/route_summary.txt

@@ -36,6 +36,8 @@ proc wire_models {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+source flow/options.tcl
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb

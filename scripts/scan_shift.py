@@ -591,7 +591,7 @@ def main():
         libraries = args.liberty
     else:
         folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
-        libraries = [path for pattern in KIT_LIBRARIES for vt in "RL"
+        libraries = [path for pattern in KIT_LIBRARIES for vt in ("R", "L", "SL")
                      for path in sorted(glob.glob(os.path.join(folder, pattern.format(vt=vt))))]
         libraries += [os.path.join(folder, name) for name in MACRO_LIBRARIES]
     missing = [path for path in libraries if not os.path.isfile(path)]

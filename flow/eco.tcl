@@ -1,0 +1,64 @@
+# Repair of the routed design on extracted wires, in both modes and at every corner, then
+# incremental routing
+
+source flow/corners.tcl
+source flow/report.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+wire_models
+set_propagated_clock [all_clocks]
+extract_routed $build/eco_before.spef
+stage_report "routed, extracted, before repair" $reports/eco_before.txt
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Setup repair keeps 2 ps in hand for what the new cells' own wires add once routed. Hold repair
+# aims just under zero slack, as at the clock tree, so that it mends the ends that miss and pads
+# no others. The ports keep the 2 ps that port_hold_margin adds.
+global_route -start_incremental
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -setup -setup_margin 2 {*}$repair_setup_options
+port_hold_margin
+repair_hold eco -hold_margin -0.01
+shift_mode
+repair_hold eco_shift -hold_margin -0.01
+detailed_placement
+check_placement
+
+# The wires of every net on a cell that is new, resized or moved go, and are routed again.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $changed cells new, resized or moved; [dict size $touched] nets routed again"
+with_output_to_variable global_log { global_route -end_incremental -verbose }
+puts $global_log
+set overflow unknown
+foreach line [split $global_log \n] {
+    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+}
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+save_stage 5_2_eco
+route_summary $overflow $reports/eco_route_summary.txt
+
+set summary [open $reports/eco_changes.txt w]
+puts $summary "cells new, resized or moved: $changed"
+puts $summary "nets routed again: [dict size $touched]"
+close $summary
