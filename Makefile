@@ -44,7 +44,7 @@ $(BUILD)/synth.v: design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk constr
 	@cat $(BUILD)/reports/synth_units.txt
 
 # floorplan, power grid and scan flops
-LAYOUT_COMMON = flow/setup.tcl tools/tools.mk
+LAYOUT_COMMON = flow/setup.tcl flow/options.tcl tools/tools.mk $(LAYOUT_HOOKS)
 floorplan: $(BUILD)/2_3_scan.odb
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON) FORCE
 	$(call stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
@@ -60,7 +60,7 @@ $(BUILD)/3_1_global.odb: $(BUILD)/2_3_scan.odb flow/global_place.tcl constraints
 	$(call stage,global_place,$(LAYOUT) flow/global_place.tcl)
 $(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_global.odb flow/scan_stitch.tcl constraints/func.sdc $(LAYOUT_COMMON) FORCE
 	$(call stage,scan_stitch,$(LAYOUT) flow/scan_stitch.tcl)
-$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb flow/place.tcl constraints/func.sdc $(LAYOUT_COMMON) FORCE
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb flow/place.tcl flow/scan_enable.tcl constraints/func.sdc $(LAYOUT_COMMON) FORCE
 	$(call stage,place,$(LAYOUT) flow/place.tcl)
 	@cat $(BUILD)/reports/place_summary.txt
 
@@ -118,6 +118,9 @@ $(BUILD)/3_3_place.v: $(BUILD)/3_3_place.odb flow/netlist.tcl $(LAYOUT_COMMON) F
 $(BUILD)/final.v: $(BUILD)/final.odb flow/netlist.tcl $(LAYOUT_COMMON) FORCE
 	$(call stage,netlist_final,NETLIST_STAGE=final $(LAYOUT) flow/netlist.tcl)
 include tools/equiv.mk
+include formal/formal.mk
+include tools/formal.mk
+CI_TARGETS += formal
 
 # setup slack after placement, against the open items
 SLACK_CHECK = python3 scripts/check_slack.py
@@ -151,19 +154,25 @@ signoff-quick:
 CI_TARGETS += signoff-quick place check-floorplan check-floorplan-bad early
 
 # clock tree, repair at both corners, routing and fill
-LAYOUT_LATE = flow/corners.tcl flow/report.tcl tools/tools.mk
+LAYOUT_LATE = flow/corners.tcl flow/report.tcl flow/options.tcl constraints/func.sdc constraints/shift.sdc \
+	tools/tools.mk $(LAYOUT_HOOKS)
 cts: $(BUILD)/4_cts.odb
-$(BUILD)/4_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl constraints/func.sdc $(LAYOUT_LATE) FORCE
+$(BUILD)/4_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(LAYOUT_LATE) FORCE
 	$(call stage,cts,$(LAYOUT) flow/cts.tcl)
-	@cat $(BUILD)/reports/cts_summary.txt $(BUILD)/reports/offsets.txt
+	@cat $(BUILD)/reports/cts_summary.txt $(BUILD)/reports/cts_shift_summary.txt $(BUILD)/reports/offsets.txt
 
 route: $(BUILD)/final.odb doc/pws_slice_routed.png
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl constraints/func.sdc $(LAYOUT_LATE) FORCE
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(LAYOUT_LATE) FORCE
 	$(call stage,route,$(LAYOUT) flow/route.tcl)
 	@cat $(BUILD)/reports/route_summary.txt
-$(BUILD)/final.odb: $(BUILD)/5_route.odb flow/finish.tcl constraints/func.sdc $(LAYOUT_LATE) FORCE
-	$(call stage,finish,$(LAYOUT) flow/finish.tcl)
-	@cat $(BUILD)/reports/final_summary.txt
+
+# repair on extracted wires at SS, TT and FF in both modes, and incremental routing
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl $(LAYOUT_LATE) FORCE
+	$(call stage,eco,CORNERS="ss tt ff" $(LAYOUT) flow/eco.tcl)
+	@cat $(BUILD)/reports/eco_before.txt $(BUILD)/reports/eco_changes.txt $(BUILD)/reports/eco_route_summary.txt
+$(BUILD)/final.odb: $(BUILD)/5_2_eco.odb flow/finish.tcl $(LAYOUT_LATE) FORCE
+	$(call stage,finish,CORNERS="ss tt ff" $(LAYOUT) flow/finish.tcl)
+	@cat $(BUILD)/reports/final_summary.txt $(BUILD)/reports/final_shift_summary.txt
 
 # routed database without the picture, for CI
 routed: $(BUILD)/final.odb
@@ -172,7 +181,7 @@ routed: $(BUILD)/final.odb
 ROUTE_CHECK = python3 scripts/check_route.py
 .PHONY: routed check-route check-route-bad
 check-route: $(BUILD)/final.odb
-	$(ROUTE_CHECK) --route $(BUILD)/reports/route_summary.txt --timing $(BUILD)/reports/final_summary.txt \
+	$(ROUTE_CHECK) --route $(BUILD)/reports/eco_route_summary.txt --timing $(BUILD)/reports/final_summary.txt \
 		--pending signoff/pending
 
 # Markers, unrouted nets and a hold miss with no row must fail, and so must a missing report.
@@ -200,15 +209,8 @@ gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py tools/tools.mk FORCE
 	$(call stage,gds,$(GDS_MERGE) --def $(BUILD)/final.def --top $(DESIGN) --out $@)
 
-# hand-off views: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC
-VIEWS = $(BUILD)/views
-views: $(BUILD)/final.gds $(VIEWS)/pws_slice_ss.lib $(VIEWS)/pws_slice_ff.lib
-	@mkdir -p $(VIEWS) && cp $(BUILD)/final.gds $(VIEWS)/pws_slice.gds && cp $(BUILD)/final.sdc $(VIEWS)/pws_slice.sdc
-	@ls -l $(VIEWS)
-$(VIEWS)/pws_slice_ss.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc flow/corners.tcl tools/tools.mk FORCE
-	$(call stage,views_ss,CORNERS=ss $(LAYOUT) flow/views.tcl)
-$(VIEWS)/pws_slice_ff.lib: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc flow/corners.tcl tools/tools.mk FORCE
-	$(call stage,views_ff,CORNERS=ff $(LAYOUT) flow/views.tcl)
+# hand-off views and their check against the block's own timing
+include flow/views.mk
 
 # Targets of the specification that sign-off does not measure, on the routed layout by default
 # (TARGET_DB= another database, TARGET_OFFSETS= its offset table). Run them after route. A miss
