@@ -7,129 +7,398 @@ pipeline's parser on the west and its traffic manager on the east, and
 answers the host on the south. The copies are identical and exchange no
 signals with each other.
 
+Figures that follow the layout are marked with the run that made them. They
+come from run 7 of the run table (``runs/README.rst``), the routed layout in
+``build/pws_slice/final.odb``, and from the sign-off run made on it
+(``runs/signoff.rst``). Each names the command that gives it again, so that
+the notes can be brought up to date on the signed-off layout.
+
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. The README states whether the block is signed off, and
-which routed database the views come from if it is not.
+``make views`` cuts the views from the routed database named by
+``VIEWS_DB`` (``build/pws_slice/final.odb`` by default) and the GDS beside
+it, and writes them to ``build/pws_slice/views/``. It does not rebuild the
+layout, so run ``make route gds`` first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 28 72
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the routed block, merged with the standard cells and SRAM macros
-   * - LEF
-     - abstract with the outline, pins, M8 and M9 supply straps and routing
-       obstructions on M1 to M7
-   * - Liberty
-     - one timing view for each corner: SS (0.63 V, 100 C), TT (0.70 V,
-       25 C) and FF (0.77 V, 0 C)
-   * - netlist
-     - final routed Verilog netlist
-   * - SPEF
-     - extracted parasitics; ASAP7 has one set of RC rules, so one file
-       serves every corner
-   * - SDC
-     - the block's functional and shift-mode constraints
+   * - ``pws_slice.gds``
+     - the routed block, merged with the standard cells. The SRAM macros
+       are empty cells, since the platform has no layout for them.
+   * - ``pws_slice.lef``
+     - abstract with the outline, the signal pins, the VDD and VSS straps on
+       M8 and M9 as supply pins, and obstructions over the whole die on M1
+       to M9
+   * - ``pws_slice_ss.lib``, ``pws_slice_ff.lib``
+     - timing views of the functional mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C)
+   * - ``pws_slice.v``
+     - routed netlist, without fill and decap cells
+   * - ``pws_slice_ss.spef``, ``pws_slice_ff.spef``
+     - extracted parasitics, with the platform's via resistances as in
+       sign-off. ASAP7 has one set of RC rules, so the two files hold the
+       same parasitics.
+   * - ``pws_slice_func.sdc``, ``pws_slice_shift.sdc``
+     - the block's constraints of the two modes
 
-Each Liberty view is written in a session with only its own corner loaded,
-so that the fast view keeps the fast clock-to-output and hides no hold
-problem at the top. The views are written from the functional constraints
-without the driving-cell lines, so that no arc includes the driver of the
-clock port. The Liberty views leave out the paths inside the block, so the
-top should also be timed flat with each copy's netlist and parasitics before
-tape-out.
+Each timing view is written in a session with only its own corner loaded,
+because with both corners loaded the fast view took the slow corner's
+clock-to-output and would hide hold misses at the top. The views are written
+from the functional SDC less its ``set_driving_cell`` lines, since a driver
+on the clock port is counted into every arc. There is no view of the shift
+mode and none at TT.
 
-Pins
-----
+A timing view holds the port timing alone. Its setup and hold values already
+include the block's 5% derates, while its clock-to-output arcs take the top's
+own derate, as in the block's SDC. A top that derates the block by another
+amount changes only the outputs, and should time the block flat. Before
+tape-out the chip should be timed flat in any case, with each copy's netlist
+and SPEF.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 50 18 20
+``make views-check`` tests the timing views against the layout at SS and FF.
+It times the routed block with its SPEF, and a small top that holds the
+block as a macro by its LEF and Liberty alone, both with the same clocks and
+port delays, and compares every port. It fails on a difference over 10 ps,
+on a port missing from either view, and on a report that it cannot read.
+``make views-check-bad`` shows that it fails on a view with one slowed arc,
+on an abstract without one pin and on a garbled report. On run 7 every ``in_*``, ``out_*``,
+``ahb_*``, ``ts_sync`` and scan port agreed within 1.0 ps at SS and 0.6 ps at
+FF. The resets are the exception. The block bounds them by one period from
+the pin without clock latency, and the views turn that bound into a check
+against the clock pin, which credits the clock tree. The views therefore give
+the resets 309 ps (SS) and 195 ps (FF) more slack than the block has. The
+top should treat the resets as asynchronous, as described below, and not
+rely on those arcs.
 
-   * - edge
-     - ports
-     - layers
-     - signal pins
-   * - west
-     - ``in_*``
-     - M4, M6
-     - 587
-   * - east
-     - ``out_*``
-     - M4, M6
-     - 587
-   * - south
-     - ``ahb_*``, ``ts_clk``, ``ts_rst_n``, ``ts_sync``, ``core_clk``,
-       ``core_rst_n``, ``hclk``, ``hresetn``, ``scan_*``
-     - M5, M7
-     - 141
+Outline and pins
+----------------
 
-The ingress and egress pins are spread over their whole edges. On the south
-edge ``core_clk`` and ``scan_clk`` are in the middle, and the host and
-timing-card pins are at the west end beside the logic that they serve. The
-LEF gives every position. The core outline is about 342 x 245 um, which is
-an estimate until it is fixed at RTL freeze. No signal crosses M8 or M9, so
-the top can route over the block on those layers only with power.
+The outline was fixed at RTL freeze. The core has 927 rows of 6489 sites of
+0.054 x 0.27 um, which is 350.406 x 250.290 um. A margin of 1.08 um on every
+side gives a die of 352.566 x 252.450 um, or 89,005 um2. The copies may be
+placed in orientation R0 or MX. MX moves the south-edge pins to the north
+edge, and MY or R180 would put the ingress bus on the east edge.
+
+Every signal pin sits on the die edge:
+
+* ``in_*`` on the west edge and ``out_*`` on the east edge, on M4 and M6,
+  each bus spread over the full height (587 pins an edge, about 0.43 um
+  apart),
+* the host port, ``hclk`` and ``hresetn`` at the west end of the south edge,
+  on M5 and M7, followed by the timing-card pins,
+* ``core_clk`` at the middle of the south edge, with ``core_rst_n``,
+  ``scan_clk``, ``scan_mode`` and ``scan_en`` beside it,
+* each core scan chain's pins on the south edge below the strip of the die
+  that the chain covers.
+
+The positions of every port and of every strap are in the generated
+`pin table <integration_pins.rst>`_, which ``make views-pins`` writes from
+the LEF abstract. No signal uses M8 or M9, but the abstract blocks every
+layer over the whole die, so the top routes nothing across a copy.
 
 Power
 -----
 
-The supply pins are the block's own mesh: VDD and VSS straps on M8
-(horizontal) and M9 (vertical). Each rail has a strap every 50 um on each
-layer, and the two rails are 25 um apart. The SRAM macros draw 4 mW each for
-a 2048x39 and 6 mW each for a 256x128, 64 mW in all along the north edge.
-The block's full-load and idle power from the sustained workload are in the
-README.
+The supply pins are the block's own mesh. VDD and VSS straps 1.6 um wide
+run horizontally on M8 and vertically on M9, with a strap of each rail every
+10.8 um on each layer and VSS 2.6 um below or left of VDD. Under them the
+grid has M7 straps on the same 10.8 um pitch, M5 and M6 straps every 5.4 um,
+and rails on M1 and M2. A copy placed at an offset of a whole number of
+10.8 um pitches from another keeps its straps on the same tracks.
 
-The IR analysis assumes bumps on a 50 um pitch for each rail, landing on that
-rail's M9 straps, with the VSS bumps offset by 25 um in each direction from
-the VDD bumps. That gives about 35 bumps for each rail over the block, and
-the block's IR figure rests on this pitch. A coarser pitch, bumps that miss
-the straps, or bumps that also feed a neighbouring block need a new analysis.
-Placing the copies at offsets that are multiples of 50 um keeps every copy's
-straps on the bump grid.
+The IR analysis of sign-off is static, at TT (0.70 V), with the cell power of
+the sustained workload and 4 mW for each 2048x39 macro and 6 mW for each
+256x128 macro (64 mW along the north row). It feeds each rail over all 33 of
+its M9 straps, because the configuration names no feed points, so its figure
+is the block's own drop from its pins to the cells. The sign-off run
+``build/signoff_s0`` on run 7 read 3.04 mV (0.43%) on VDD and 2.75 mV (0.39%)
+on VSS (``ir/VDD.log``, ``ir/VSS.log``). The specification plans bumps 50 um
+apart on the mesh, and that pitch has not been analysed.
 
-The drops of the two levels add. The block is signed off at 3% of the supply
-on each rail, fed at the assumed bump sites, and is designed for 2%. The
-remaining 1% is left to the top, for its drop between a bump and the block's
-pins.
+The drops of the two levels add. The specification allows 3% of the supply
+on each rail from the bump to the cells, and planned 2% of it for the block
+and 1% for the top. The block takes 0.43%, so the top has 2.57% for its
+drop between a bump and the block's M9 straps. A bump plan that feeds a copy from fewer
+points than its M9 straps, or feeds two copies from one bump, adds drop
+inside the block as well, which needs a new analysis of the block with the
+bump sites as feed points.
 
 Clocks
 ------
 
 ``core_clk`` enters at the middle of the south edge, passes a scan clock mux
 and the root clock gates placed beside the pin, and reaches the registers
-within 380 ps at SS. The SRAM macros are clocked up to 100 ps earlier than
-the registers. The Liberty views carry the measured insertion delay, and the
-block's port timing counts from the mean clock arrival of its registers. The
-top should therefore deliver ``core_clk`` to each copy's pin earlier than to
-the parser and traffic manager by that insertion delay, so that the
-registers on both sides of each bus are clocked together. The budgets that
-the block was closed against are given in the specification, section
-Constraints.
+through trunks on M6 and M7. ``hclk`` and ``ts_clk`` are asynchronous to it
+and feed small trees near their pins. ``scan_clk`` is used only in shift.
 
-``hclk`` and ``ts_clk`` are asynchronous to ``core_clk`` and feed small
-trees near their pins. The timing card launches ``ts_sync`` with ``ts_clk``,
-so its budget counts from the ``ts_clk`` pin, and the top should route the
-two together. ``scan_clk`` is used only in shift.
+.. list-table:: Register clock arrival from an ideal edge at the pin, run 7
+   :header-rows: 1
+   :widths: 14 10 14 12 14 12 24
+
+   * - clock
+     - corner
+     - earliest, ps
+     - mean, ps
+     - latest, ps
+     - skew, ps
+     - timing view, ps
+   * - ``core_clk``
+     - SS
+     - 319.9
+     - 337.0
+     - 358.1
+     - 38.2
+     - 242.5 to 371.2
+   * - ``core_clk``
+     - FF
+     - 202.9
+     - 218.4
+     - 238.1
+     - 35.2
+     - 164.8 to 245.7
+   * - ``hclk``
+     - SS
+     - 327.9
+     - 330.1
+     - 333.4
+     - 5.5
+     - 318.7 to 342.1
+   * - ``hclk``
+     - FF
+     - 209.3
+     - 210.7
+     - 214.4
+     - 5.1
+     - 203.3 to 219.7
+   * - ``ts_clk``
+     - SS
+     - 338.2
+     - 339.7
+     - 340.8
+     - 2.6
+     - 329.0 to 349.5
+   * - ``ts_clk``
+     - FF
+     - 216.3
+     - 217.2
+     - 218.2
+     - 1.9
+     - 211.3 to 222.9
+
+The arrivals are those of the registers, from ``make views-check``
+(``build/views_check/block_*_clocks.tsv``). The ``BUFx4`` driver that the
+block's SDC puts on the pin adds about 9 ps to each, and sign-off read a mean
+of 345.5 ps for ``core_clk`` at SS with it. The last column is the timing
+views' rising ``min_clock_tree_path`` and ``max_clock_tree_path``. These
+include the SRAM macros, which the tree clocks 33 to 80 ps before the
+registers on purpose (``build/pws_slice/reports/offsets.txt``).
+
+The block's port budgets count from the mean register arrival, so the
+insertion delay cancels when the neighbours' registers are clocked together
+with the slice's. The chip's tree should therefore deliver ``core_clk`` to
+each copy's pin earlier than to the parser's and traffic manager's
+registers by the mean insertion delay, 337 ps at SS and 218 ps at FF. A tree
+that is balanced at SS and scales differently to FF moves the neighbours'
+edges against the slice's by the difference.
+
+The timing card launches ``ts_sync`` with ``ts_clk``, so its budget counts
+from the ``ts_clk`` pin and the two must be routed together. ``hclk`` needs
+no alignment with ``core_clk``. Its budgets count from the mean arrival of
+the ``hclk`` registers, so the fabric's registers should be clocked that much
+after the slice's ``hclk`` pin, 330 ps at SS.
+
+Port timing
+-----------
+
+The neighbours are close to the slice, so every input is taken as driven by
+a ``BUFx4_ASAP7_75t_R`` and every output as loaded with 4 fF. That is about
+20 um of M4 wire and one gate, so the neighbour's first or last cell must sit
+at the slice's edge. The budgets below are those of ``constraints/func.sdc``,
+from the mean register arrival of the named clock, with a minimum of 0 ps
+everywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - neighbour
+     - ports
+     - budget, ps
+     - what the slice assumes
+   * - parser
+     - ``in_*`` inputs on ``core_clk``
+     - 330 in
+     - its clock-to-output and wire take at most 330 ps after the common
+       edge, and the data does not change before that edge
+   * - parser
+     - ``in_ready`` output
+     - 300 out
+     - it takes ``in_ready`` within 300 ps of wire, setup and skew
+   * - traffic manager
+     - ``out_*`` outputs
+     - 300 out
+     - as for ``in_ready``
+   * - traffic manager
+     - ``out_ready`` input
+     - 330 in
+     - as for the ``in_*`` inputs
+   * - AHB-Lite fabric
+     - ``ahb_*`` on ``hclk``
+     - 1,250 in and out
+     - half an ``hclk`` period each way, ``ahb_irq`` included
+   * - timing card
+     - ``ts_sync``
+     - 4,400 in
+     - counted from the ``ts_clk`` pin, not from the registers
+   * - tester, in function
+     - ``scan_in``, ``scan_out``
+     - 370, 1,250, 4,000
+     - half a period of the chain's clock (``core_clk``, ``hclk`` or
+       ``ts_clk``). The ports carry no meaning in function.
+
+The timing views give the same timing counted from the clock edge at the
+block pin, which is what a top that uses them sees. The table gives the
+worst port of each group on run 7 (``make views-check``, reports in
+``build/views_check/top_*.rpt``), with the SDC's uncertainty included. An
+input must arrive by the latest time and must not change before the
+earliest. An output changes between its two clock-to-output times.
+
+.. list-table:: Port timing of the views from the clock pin, run 7
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - ports
+     - figure
+     - SS, ps
+     - FF, ps
+   * - ``in_*`` inputs
+     - latest, earliest arrival
+     - 784.5, 323.8
+     - 793.2, 212.6
+   * - ``in_ready``
+     - clock to output
+     - 485.8 to 587.2
+     - 294.2 to 343.7
+   * - ``out_*`` outputs
+     - clock to output
+     - 409.6 to 639.9
+     - 254.8 to 383.6
+   * - ``out_ready``
+     - latest, earliest arrival
+     - 764.1, 272.6
+     - 766.5, 183.2
+   * - ``ahb_*`` inputs
+     - latest, earliest arrival
+     - 2,153.3, 255.6
+     - 2,369.2, 180.6
+   * - ``ahb_*`` outputs
+     - clock to output
+     - 454.9 to 862.4
+     - 267.6 to 469.3
+   * - ``ts_sync``, from ``ts_clk``
+     - latest, earliest arrival
+     - 6,783.8, -255.2
+     - 7,474.6, -55.5
+
+For example, at SS the mean ``core_clk`` arrival is 337.0 ps, so the
+ingress data may arrive until 784.5 - 337.0 = 447.5 ps after the common edge,
+which leaves 117.5 ps over the 330 ps budget. On the hold side the data may
+change no earlier than 13.2 ps before the common edge at SS (323.8 - 337.0),
+and 5.8 ps before it at FF (212.6 - 218.4). The ingress hold margin is
+therefore only a few picoseconds. A parser whose clock runs ahead of the
+slice's registers by more than its own shortest clock-to-output and wire
+breaks hold at the slice. In the same way ``ts_sync`` may change no earlier
+than 55.5 ps before the ``ts_clk`` edge at the pins at FF.
+
+Scan
+----
+
+There are 18 scan chains, each within one clock tree. In the shift mode
+``scan_mode`` routes ``scan_clk`` through the three clock muxes, and all
+chains shift together at up to 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - chains
+     - clock in function
+     - flops each
+     - ports
+   * - 0 to 15
+     - ``core_clk``
+     - 1,795 or 1,796
+     - ``scan_in[k]``, ``scan_out[k]``, below the chain's strip of the
+       south edge
+   * - 16
+     - ``hclk``
+     - 303
+     - among the host pins
+   * - 17
+     - ``ts_clk``
+     - 133
+     - among the timing-card pins
+
+The chains hold 29,161 flops, so a load takes 1,796 ``scan_clk`` cycles.
+ASAP7's scan flop has only an inverted output, so the data inverts along a
+chain. ``flow/scan_stitch.tcl`` builds the chains and prints their lengths.
+In shift, ``scan_in`` and ``scan_out`` are timed at 4,000 ps in and out
+against the mean ``scan_clk`` arrival, which is the tester's 40% of the
+period.
+
+``scan_mode`` and ``scan_en`` are held by case analysis in both modes, so
+sign-off does not time their changes. ``scan_en`` drives every scan flop and
+every clock gate through the block's own buffer tree. ``make views-scan-en``
+times it in the shift mode with ``scan_en`` free. On run 7 it reaches the
+29,220 scan-enable pins of the flops and clock gates from 83.6 to 1,830.5 ps
+after the pin at SS, and from 49.6 to 887.4 ps at FF. Against a rising ``scan_clk`` edge at the pins, and
+with the SDC's uncertainty, a change of ``scan_en`` must come at least
+289.3 ps (SS) and 189.5 ps (FF) after one edge, and at least 1,742.7 ps (SS)
+before the next. Each copy has its own tree, so the top only has to bring
+``scan_en`` to the four copies inside that window, buffered as a tree of its
+own. ``scan_mode`` changes only between test and function.
 
 Resets
 ------
 
 The three resets are active low and may assert and release asynchronously.
-Each is synchronized inside the block, and the logic is reset synchronously,
-so each clock must run while its reset is held. The minimum lengths, in
-cycles of the reset's own clock, are in the interface document, section
-Resets. At power-up all three must be held for at least those lengths once
-the clocks run. Each copy's resets may be driven separately. A core reset of
-one copy alone is allowed, and its host port then answers core addresses
-with an error response. While ``scan_mode`` is high the resets have no
-effect.
+Each is released through a two-flop synchronizer in its own domain, and the
+logic behind it is reset synchronously, so each clock must run while its
+reset is held. While ``scan_mode`` is high the resets have no effect. At
+power-up each reset must be held for its minimum length once its clock runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - reset
+     - minimum
+     - a reset of this domain alone
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - clears the datapath, counters, engine channels and the timestamp
+       receiver, and keeps the tables. Packets inside are lost, and a packet
+       on the egress is cut short. The host port answers core addresses with
+       an ERROR response. A waiting access gets ERROR too, and such a write
+       may or may not have taken effect.
+   * - ``hresetn``
+     - 8 ``hclk`` cycles
+     - clears the host port registers. ``TS_RATE`` returns to 0, which stops
+       the timestamp counter until it is written. A core access in flight
+       completes in the core.
+   * - ``ts_rst_n``
+     - 8 ``ts_clk`` cycles
+     - clears the timestamp counter and its rate. The rate is sent again
+       from ``TS_RATE``, and the timestamp stays invalid until the core has
+       seen 4 consistent samples.
+
+Each copy's resets may be driven separately. The interface document
+(section Resets) gives what the other domains see.
 
 What the four copies share
 --------------------------
@@ -141,20 +410,38 @@ What the four copies share
    * - common to the four copies
      - notes
    * - ``core_clk``
-     - from the chip PLL
+     - from the chip PLL, delivered early by each copy's insertion delay
    * - ``hclk`` and the AHB-Lite fabric
      - each copy has its own ``ahb_hsel``, its own 20-bit address window
        and its own ``ahb_irq``
    * - ``ts_clk``, ``ts_sync``
-     - from the timing card; ``ts_rst_n`` may be common too
+     - from the timing card, and ``ts_rst_n`` may be common too
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - ``scan_en`` opens every clock gate in every copy, so the top must
-       buffer it as a tree; each copy has its own 18 chains, 72 in all
-   * - power mesh and bumps
-     - each copy's straps on the same 50 um grid
+       buffer it as a tree. Each copy has its own 18 chains, 72 in all.
+   * - power
+     - each copy's M8 and M9 straps on the same 10.8 um tracks
 
 Nothing else is common. Each copy has its own tables, TDM buffer, counters
 and timestamp counter. The four timestamp counts are not aligned with each
 other, which RTP does not need, because every outgoing stream comes from one
-copy. The copies may be placed in orientation R0 or MX. MY or R180 would put
-the ingress bus on the east edge.
+copy.
+
+Not covered
+-----------
+
+These were not run on the block, and the top should not take them as
+checked:
+
+* flat timing of a top with the copies' netlists and SPEF,
+* an IR analysis with bumps as the feed points,
+* the shift mode and the TT corner in the timing views,
+* the views' reset arcs, which differ from the block as described above,
+* a shift simulation of the routed netlist (``make scan-sim`` on the final
+  layout stops on the SLVT cells of the clock tree, which it has no Liberty
+  for), and
+* antenna values in the abstract, which the platform's rules do not give.
+
+The open items of sign-off (``signoff/pending``) also stand, among them 3 ps
+of hold at FF on two ``in_data`` inputs, which the ingress hold margin above
+shows from the top's side.

@@ -1,31 +1,34 @@
-# Hand-off views of the routed block, for the corner named in CORNERS
+# Hand-off views of the routed block at the one corner named in CORNERS
 
 source flow/corners.tcl
-if {[llength $corners] != 1} { error "views: give one corner in CORNERS, since a session with two mixes their delays" }
-set corner [lindex $corners 0]
-set views $build/views
-file mkdir $views
-read_db $build/final.odb
-
-# The views are timed from the SDC without its set_driving_cell lines. A driving cell on the
-# clock port would be counted into every arc of the timing model.
-set source [open constraints/func.sdc]
-set copy [open $views/views_$corner.sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} { puts $copy $line }
+if {[llength $corners] != 1} {
+    error "views: name one corner in CORNERS; with two loaded, the fast view gets the slow clock-to-output"
 }
-close $source
-close $copy
+set corner [lindex $corners 0]
+set views $::env(VIEWS)
+file mkdir $views
+read_db $::env(VIEWS_DB)
+
+# routed parasitics, extracted as in sign-off
+extract_routed $views/pws_slice_$corner.spef
+
+# Liberty, from the functional SDC less its driving cells (VIEWS_SDC). A driver on the clock
+# port would be counted into every arc of the model.
 set ::clock_tree_built 1
-read_sdc $views/views_$corner.sdc
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
+write_timing_model -library_name pws_slice_$corner $views/pws_slice_$corner.lib
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $views/pws_slice_$corner.spef
-read_spef $views/pws_slice_$corner.spef
-write_timing_model -corner $corner -library_name pws_slice_$corner $views/pws_slice_$corner.lib
-
+# abstract and netlist, once
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/pws_slice.lef
-    write_verilog $views/pws_slice.v
+    set fill {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+                lappend fill [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $fill $views/pws_slice.v
 }
