@@ -7,9 +7,11 @@ create_clock -name ts_clk -period 8000 [get_ports ts_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The test controls are tied low in mission mode. This selects the functional clocks at the scan
-# muxes, lets the resets through the synchronizers and holds every scan flop on its D input.
+# The test controls are tied low in mission mode.
+# scan_mode low selects the functional clocks at the scan muxes and lets the resets through the
+# synchronizers.
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en low holds every scan flop on its D input and leaves each clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_en]
 # The tester parks scan_clk low in mission mode, and the clock muxes do not select it anyway.
 set_case_analysis 0 [get_ports scan_clk]
@@ -84,36 +86,41 @@ set_output_delay {*}$ts_outside -max 4000 [get_ports {scan_out[17]}]
 set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[17]}]
 
 # Resets assert asynchronously and reach only the clear pins of reset synchronizers, which release
-# them on their own clock. Each is bounded by one period of its clock, so the release lands within
-# one cycle, and has no hold check since the synchronizer absorbs the edge. core_rst_n also feeds
-# the copy of the core reset that the host side keeps, and the core_clk bound covers both.
+# them on their own clock. Each is bounded by one period of its clock, so that the release lands
+# within one cycle. The ports have no input delay, so no hold or removal check starts at them.
+# core_rst_n reaches the core synchronizer and the copy of the core reset that the host side
+# keeps, and one core_clk period bounds both.
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-# hresetn: as core_rst_n, bounded by one hclk period
+# hresetn reaches only the host synchronizer, bounded by one hclk period.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
-# ts_rst_n: as core_rst_n, bounded by one ts_clk period
+# ts_rst_n reaches only the timing-card synchronizer, bounded by one ts_clk period.
 set_max_delay 8000 -ignore_clock_latency -from [get_ports ts_rst_n]
-set_false_path -hold -from [get_ports ts_rst_n]
 
 # Clock crossings. core_clk, hclk and ts_clk are asynchronous. Every signal between them enters a
 # two-flop synchronizer, or is held stable by a handshake until a synchronized request or
 # acknowledge picks it up. Each direction is bounded by one period of the faster clock, without
 # clock latency, and has no hold check.
 
-# host requests, with their held address and write data, into the core
+# The host request into the table port's synchronizer, and the write, address, data, mask and
+# parity flip that the request holds into the table port's command registers
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# no hold check into that synchronizer or the held command registers
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# core acknowledge, interrupt toggle and held read data back to the host
+# The table port's acknowledge and interrupt toggles into the host port's synchronizers, and the
+# read data that the acknowledge holds into core_rdata
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# no hold check into those synchronizers or core_rdata
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
-# The Gray timestamp count and ts_ready into the core. The count's bits must land within one
-# core_clk period of each other, so the bound is that period.
+# The Gray timestamp count and ts_ready into the receiver's synchronizers. The count's bits must
+# land within one core_clk period of each other, so the bound is that period.
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks core_clk]
+# no hold check into the receiver's synchronizers
 set_false_path -hold -from [get_clocks ts_clk] -to [get_clocks core_clk]
-# rate request, with its held rate, from the host to the timing card side
+# The rate request into the timestamp's synchronizer, and the rate that the request holds
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks ts_clk]
+# no hold check into that synchronizer or the held rate register
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks ts_clk]
-# rate acknowledge and ts_ready back to the host
+# The rate acknowledge and ts_ready into the host port's synchronizers
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_clocks hclk]
+# no hold check into those synchronizers
 set_false_path -hold -from [get_clocks ts_clk] -to [get_clocks hclk]

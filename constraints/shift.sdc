@@ -5,10 +5,10 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift holds both test controls high. scan_mode routes scan_clk through every clock mux and keeps
-# the reset synchronizers released, and scan_en puts every scan flop on its SI input and opens
-# every clock gate.
+# Shift holds both test controls high.
+# scan_mode routes scan_clk through every clock mux and keeps the reset synchronizers released.
 set_case_analysis 1 [get_ports scan_mode]
+# scan_en puts every scan flop on its SI input and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 # The functional clocks are parked low while the tester shifts, and the clock muxes pass scan_clk alone.
 set_case_analysis 0 [get_ports {core_clk hclk ts_clk}]
