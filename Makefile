@@ -161,26 +161,36 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(
 	$(call stage,cts,$(LAYOUT) flow/cts.tcl)
 	@cat $(BUILD)/reports/cts_summary.txt $(BUILD)/reports/cts_shift_summary.txt $(BUILD)/reports/offsets.txt
 
-route: $(BUILD)/final.odb doc/pws_slice_routed.png
+route: $(BUILD)/final.odb $(BUILD)/reports/final_summary.txt doc/pws_slice_routed.png
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(LAYOUT_LATE) FORCE
 	$(call stage,route,$(LAYOUT) flow/route.tcl)
 	@cat $(BUILD)/reports/route_summary.txt
 
+# Routed parasitics, extracted from the DEF by OpenROAD with the platform's rules and via
+# resistances, as sign-off extracts them. The layout tool's own extraction leaves the cuts'
+# resistance out (tools/README.rst).
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb flow/extract.tcl tools/tools.mk FORCE
+	$(call stage,extract_route,EXTRACT_DEF=$(BUILD)/5_route.def EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
+
 # repair on extracted wires at SS, TT and FF in both modes, and incremental routing
-$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl $(LAYOUT_LATE) FORCE
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(LAYOUT_LATE) FORCE
 	$(call stage,eco,CORNERS="ss tt ff" $(LAYOUT) flow/eco.tcl)
 	@cat $(BUILD)/reports/eco_before.txt $(BUILD)/reports/eco_changes.txt $(BUILD)/reports/eco_route_summary.txt
 $(BUILD)/final.odb: $(BUILD)/5_2_eco.odb flow/finish.tcl $(LAYOUT_LATE) FORCE
-	$(call stage,finish,CORNERS="ss tt ff" $(LAYOUT) flow/finish.tcl)
+	$(call stage,finish,$(LAYOUT) flow/finish.tcl)
+$(BUILD)/final.spef: $(BUILD)/final.odb flow/extract.tcl tools/tools.mk FORCE
+	$(call stage,extract_final,EXTRACT_DEF=$(BUILD)/final.def EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
+$(BUILD)/reports/final_summary.txt: $(BUILD)/final.odb $(BUILD)/final.spef flow/final_report.tcl $(LAYOUT_LATE) FORCE
+	$(call stage,final_report,CORNERS="ss tt ff" $(LAYOUT) flow/final_report.tcl)
 	@cat $(BUILD)/reports/final_summary.txt $(BUILD)/reports/final_shift_summary.txt
 
 # routed database without the picture, for CI
-routed: $(BUILD)/final.odb
+routed: $(BUILD)/final.odb $(BUILD)/reports/final_summary.txt
 
 # router markers, overflow, unrouted nets and routed slack, against the open items
 ROUTE_CHECK = python3 scripts/check_route.py
 .PHONY: routed check-route check-route-bad
-check-route: $(BUILD)/final.odb
+check-route: $(BUILD)/reports/final_summary.txt
 	$(ROUTE_CHECK) --route $(BUILD)/reports/eco_route_summary.txt --timing $(BUILD)/reports/final_summary.txt \
 		--pending signoff/pending
 
@@ -222,8 +232,9 @@ TARGET_LOGS = build/targets/logs
 TARGET_OFFSETS ?= $(BUILD)/reports/offsets.txt
 TARGET_ENV = TARGET_DB=$(TARGET_DB) TARGET_OFFSETS=$(TARGET_OFFSETS)
 TARGET_RUN = $(TARGET_ENV) $(TARGET_LAYOUT)
+TARGET_SESSIONS = LAYOUT="$(TARGET_LAYOUT)" EXTRACT="$(EXTRACT)" scripts/target_corners.sh
 TARGET_CHECKS = clock-skew insertion-delay clock-offsets gray-skew hold-buffers slvt-cells idle-power
-.PHONY: targets $(TARGET_CHECKS) $(addsuffix -bad,$(TARGET_CHECKS))
+.PHONY: offset-table targets $(TARGET_CHECKS) $(addsuffix -bad,$(TARGET_CHECKS))
 
 # $(call target_check,NAME,COMMAND): a check passes only with its figure printed and exit 0
 define target_check
@@ -244,13 +255,13 @@ define target_bad
 endef
 
 clock-skew:
-	$(call target_check,$@,$(TARGET_RUN) scripts/clock_skew.tcl)
+	$(call target_check,$@,$(TARGET_ENV) $(TARGET_SESSIONS) scripts/clock_skew.tcl ss ff)
 insertion-delay:
-	$(call target_check,$@,$(TARGET_RUN) scripts/insertion_delay.tcl)
+	$(call target_check,$@,$(TARGET_ENV) $(TARGET_SESSIONS) scripts/insertion_delay.tcl ss)
 clock-offsets:
-	$(call target_check,$@,$(TARGET_RUN) scripts/clock_offsets.tcl)
+	$(call target_check,$@,$(TARGET_ENV) $(TARGET_SESSIONS) scripts/clock_offsets.tcl ss)
 gray-skew:
-	$(call target_check,$@,$(TARGET_RUN) scripts/gray_skew.tcl)
+	$(call target_check,$@,$(TARGET_ENV) $(TARGET_SESSIONS) scripts/gray_skew.tcl ss ff)
 hold-buffers:
 	$(call target_check,$@,$(TARGET_RUN) scripts/hold_buffers.tcl)
 slvt-cells:
@@ -260,11 +271,11 @@ idle-power:
 		SIM_NETLIST_TOP="$(SIM_NETLIST_TOP)" PERIOD=$(BENCH_PERIOD) scripts/idle_power.sh)
 
 clock-skew-bad:
-	$(call target_bad,clock-skew,TARGET_CASE=tests/cases/late_register.tcl $(TARGET_RUN) scripts/clock_skew.tcl)
+	$(call target_bad,clock-skew,TARGET_CASE=tests/cases/late_register.tcl $(TARGET_ENV) $(TARGET_SESSIONS) scripts/clock_skew.tcl ss ff)
 insertion-delay-bad:
-	$(call target_bad,insertion-delay,TARGET_CASE=tests/cases/late_register.tcl $(TARGET_RUN) scripts/insertion_delay.tcl)
+	$(call target_bad,insertion-delay,TARGET_CASE=tests/cases/late_register.tcl $(TARGET_ENV) $(TARGET_SESSIONS) scripts/insertion_delay.tcl ss)
 gray-skew-bad:
-	$(call target_bad,gray-skew,TARGET_CASE=tests/cases/gray_detour.tcl $(TARGET_RUN) scripts/gray_skew.tcl)
+	$(call target_bad,gray-skew,TARGET_CASE=tests/cases/gray_detour.tcl $(TARGET_ENV) $(TARGET_SESSIONS) scripts/gray_skew.tcl ss ff)
 hold-buffers-bad:
 	$(call target_bad,hold-buffers,TARGET_CASE=tests/cases/hold_flood.tcl $(TARGET_RUN) scripts/hold_buffers.tcl)
 slvt-cells-bad:
@@ -275,7 +286,7 @@ clock-offsets-bad:
 	@test -f $(TARGET_OFFSETS) || { echo "$@: no offset table to damage"; exit 1; }
 	@mkdir -p build/targets
 	awk 'NR == 2 { $$2 = "130.0" } 1' $(TARGET_OFFSETS) > build/targets/offsets_bad.txt
-	$(call target_bad,clock-offsets,$(TARGET_ENV) TARGET_OFFSETS=build/targets/offsets_bad.txt $(TARGET_LAYOUT) scripts/clock_offsets.tcl)
+	$(call target_bad,clock-offsets,$(TARGET_ENV) TARGET_OFFSETS=build/targets/offsets_bad.txt $(TARGET_SESSIONS) scripts/clock_offsets.tcl ss)
 
 # The two activity dumps of idle-power, swapped
 idle-power-bad:
@@ -284,6 +295,14 @@ idle-power-bad:
 	ln -sf ../power/idle.vcd build/targets/power_bad/load.vcd
 	ln -sf ../power/load.vcd build/targets/power_bad/idle.vcd
 	$(call target_bad,idle-power,POWER_DIR=build/targets/power_bad $(TARGET_RUN) scripts/idle_power.tcl)
+
+# doc/clock_offsets.rst from the routed layout, with RUN_NAME naming the run in its first line
+RUN_NAME ?=
+offset-table:
+	@mkdir -p $(TARGET_LOGS)
+	@TARGET_RUN_NAME="$(RUN_NAME)" $(TARGET_ENV) $(TARGET_SESSIONS) scripts/offset_table.tcl ss ff \
+		> $(TARGET_LOGS)/offset-table.log 2>&1 || { tail -15 $(TARGET_LOGS)/offset-table.log; exit 1; }
+	@grep -E '^(database|wrote)' $(TARGET_LOGS)/offset-table.log
 
 # Every check and every damaged case, run through so that one failure hides no other. A clock-path
 # slew limit in the SDC would need a check of its own, which does not exist.

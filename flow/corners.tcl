@@ -37,26 +37,9 @@ proc wire_models {} {
 
 source flow/options.tcl
 
-# Routed parasitics, extracted as sign-off extracts them and read in for each corner. The
-# technology LEF gives the cuts no resistance, so each takes the platform's value per via from
-# setRC.tcl (in kohm there). V9 has none and takes V8's.
-proc extract_routed {spef} {
-    global kit corners
-    set ohms {}
-    set file [open $kit/setRC.tcl]
-    foreach line [split [read $file] \n] {
-        if {[regexp {set_layer_rc\s+-via\s+(V\d)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
-            dict set ohms $layer [expr {$kohms * 1000.0}]
-        }
-    }
-    close $file
-    dict set ohms V9 [dict get $ohms V8]
-    dict for {layer value} $ohms {
-        [[ord::get_db_tech] findLayer $layer] setResistance $value
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $spef
+# Routed parasitics from the SPEF that flow/extract.tcl wrote, read for each corner
+proc read_routed_parasitics {spef} {
+    global corners
     foreach corner $corners {
         read_spef -corner $corner $spef
     }

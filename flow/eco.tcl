@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 wire_models
 set_propagated_clock [all_clocks]
-extract_routed $build/eco_before.spef
+read_routed_parasitics $build/5_route.spef
 stage_report "routed, extracted, before repair" $reports/eco_before.txt
 
 set block [ord::get_db_block]

@@ -6,7 +6,8 @@ VIEWS = $(BUILD)/views
 VIEWS_DB ?= $(BUILD)/final.odb
 VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_SDC = $(VIEWS)/work/model_func.sdc
-VIEWS_ENV = VIEWS=$(VIEWS) VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=$(VIEWS_SDC)
+VIEWS_SPEF ?= $(VIEWS_DB:.odb=.spef)
+VIEWS_ENV = VIEWS=$(VIEWS) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC)
 VIEWS_CHECK = build/views_check
 VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: views views-check views-check-bad views-check-ss views-check-ff views-check-case views-pins views-scan-en

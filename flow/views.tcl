@@ -9,8 +9,10 @@ set views $::env(VIEWS)
 file mkdir $views
 read_db $::env(VIEWS_DB)
 
-# routed parasitics, extracted as in sign-off
-extract_routed $views/pws_slice_$corner.spef
+# routed parasitics, extracted by flow/extract.tcl as in sign-off; one set of RC rules serves
+# every corner
+file copy -force $::env(VIEWS_SPEF) $views/pws_slice_$corner.spef
+read_spef $views/pws_slice_$corner.spef
 
 # Liberty, from the functional SDC less its driving cells (VIEWS_SDC). A driver on the clock
 # port would be counted into every arc of the model.

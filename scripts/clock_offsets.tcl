@@ -28,6 +28,7 @@ foreach line [lrange $lines 1 end] {
 }
 
 timing_session
+if {![at_corner ss]} { error "the offsets are judged at SS, and this session has $corners" }
 
 # Every macro on core_clk needs its row, and every row its macro and path.
 set block [ord::get_db_block]

@@ -18,8 +18,9 @@ if {![dict size $launch] || [lsort -integer [dict keys $launch]] ne [lsort -inte
 puts "[dict size $launch] bits"
 
 # A bit arrives at its capture pin with the ts_clk edge at its launch flop, clock tree and data
-# path together. Each corner compares the latest late arrival with the earliest early one.
-foreach corner {ss ff} {
+# path together. Each corner compares the latest late arrival with the earliest early one, and
+# the limit holds at every corner.
+foreach corner $corners {
     set earliest 1e9
     set latest -1e9
     foreach bit [lsort -integer [dict keys $capture]] {
@@ -33,11 +34,9 @@ foreach corner {ss ff} {
         if {$early < $earliest} { set earliest $early; set earliest_bit $bit }
         if {$late > $latest} { set latest $late; set latest_bit $bit }
     }
-    dict set skew $corner [expr {$latest - $earliest}]
+    set skew [expr {$latest - $earliest}]
     puts [format "%s: earliest bit %d at %.1f ps, latest bit %d at %.1f ps, skew %.1f ps" $corner \
-        $earliest_bit $earliest $latest_bit $latest [dict get $skew $corner]]
+        $earliest_bit $earliest $latest_bit $latest $skew]
+    verdict gray_bus_skew $skew 740.7 ps
 }
-
-set worst [expr {max([dict get $skew ss], [dict get $skew ff])}]
-verdict gray_bus_skew $worst 740.7 ps
 finish_targets

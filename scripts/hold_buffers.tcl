@@ -15,14 +15,18 @@ set hold 0.0
 set count 0
 set by_stage {}
 set named 0
+set unmarked {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set total [expr {$total + $area}]
-    if {[string match hold* [$inst getName]]} { incr named }
     set mark [odb::dbStringProperty_find $inst hold_repair]
+    if {[string match hold* [$inst getName]]} {
+        incr named
+        if {$mark eq "NULL"} { lappend unmarked [$inst getName] }
+    }
     if {$mark ne "NULL"} {
         set hold [expr {$hold + $area}]
         incr count
@@ -30,6 +34,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {$total == 0} { error "no standard cells in the database" }
+
+# A cell under hold repair's own name without the mark was added where no stage marked it, or
+# the database predates the marks; either way the count would be short, so the check stops.
+if {[llength $unmarked]} {
+    error "[llength $unmarked] cells named like hold repair's carry no hold_repair mark, [lindex $unmarked 0] first"
+}
 
 puts [format "%d cells added by hold repair, %.1f um2 of %.1f um2 standard-cell area" $count $hold $total]
 dict for {stage cells} $by_stage {

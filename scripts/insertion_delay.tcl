@@ -2,6 +2,7 @@
 
 source scripts/target_common.tcl
 timing_session
+if {![at_corner ss]} { error "insertion delay is judged at SS, and this session has $corners" }
 
 # The midway arrival is the tree's own delay, since the early and late derates are symmetric.
 # The late arrival is printed beside it for the setup budget.

@@ -50,6 +50,13 @@ proc apply_case {} {
     }
 }
 
+proc database_digest {database} {
+    if {![info exists ::database_digest($database)]} {
+        set ::database_digest($database) [lindex [exec sha256sum $database] 0]
+    }
+    return $::database_digest($database)
+}
+
 proc routed {} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { return 1 }
@@ -57,41 +64,70 @@ proc routed {} {
     return 0
 }
 
-# Parasitics: extracted where the database is routed, estimated from placement before. One
-# extraction serves every script, so its SPEF is kept beside the other outputs until the
-# database changes.
+# Parasitics: from the SPEF that TARGET_SPEF names, which scripts/target_corners.sh extracts as
+# sign-off does, else extracted here, else estimated from placement for a database that has no
+# wires yet. The extraction here takes no via resistance, and the database line says so.
 proc load_parasitics {database} {
     global kit
-    source $kit/setRC.tcl
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    if {[info exists ::env(TARGET_SPEF)] && $::env(TARGET_SPEF) ne ""} {
+        if {![file exists $::env(TARGET_SPEF)]} { error "no SPEF $::env(TARGET_SPEF)" }
+        read_spef $::env(TARGET_SPEF)
+        if {[info exists ::env(TARGET_PARASITICS)]} { return "$::env(TARGET_PARASITICS) ($::env(TARGET_SPEF))" }
+        return "read from $::env(TARGET_SPEF)"
+    }
     if {![routed]} {
+        source $kit/setRC.tcl
+        set_routing_layers -signal M2-M7 -clock M4-M7
         estimate_parasitics -placement
         return "estimated from placement"
     }
-    set spef build/targets/[file rootname [file tail $database]].spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+
+    # One extraction serves every session on the same database.
+    set rules $kit/rcx_patterns.rules
+    set digest "[database_digest $database] [lindex [exec sha256sum $rules] 0]"
+    set spef build/targets/[file rootname [file tail $database]]_layout.spef
+    set stamp [expr {[file exists $spef.inputs] ? [string trim [read_file $spef.inputs]] : ""}]
+    if {![file exists $spef] || $stamp ne $digest} {
         file mkdir [file dirname $spef]
+        file delete -force $spef.inputs
         define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+        extract_parasitics -ext_model_file $rules
         write_spef $spef.[pid]
         file rename -force $spef.[pid] $spef
+        write_file $spef.inputs $digest
     }
     read_spef $spef
-    return "extracted from the routing ($spef)"
+    return "extracted by the layout tool without via resistance ($spef)"
 }
 
-# Timing session in the functional mode at SS and FF, with propagated clocks. Port delays play no
-# part in these figures, so the SDC is read as before the tree, which saves its mean-arrival pass.
+proc read_file {name} {
+    set handle [open $name]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+proc write_file {name text} {
+    set handle [open $name w]
+    puts $handle $text
+    close $handle
+}
+
+# Timing session in the functional mode, with propagated clocks, at the corners that CORNERS
+# names (both by default). The targets run one session a corner. Port delays play no part in
+# these figures, so the SDC is read as before the tree, which saves its mean-arrival pass.
 proc timing_session {} {
     set database [target_database]
     uplevel #0 source flow/corners.tcl
     read_db $database
     read_sdc constraints/func.sdc
-    set parasitics [load_parasitics $database]
+    set ::parasitics [load_parasitics $database]
     apply_case
     set_propagated_clock [all_clocks]
-    puts "database: $database, parasitics $parasitics"
+    puts "database: $database, corners $::corners, parasitics $::parasitics"
 }
+
+proc at_corner {corner} { expr {$corner in $::corners} }
 
 # Early and late arrival of a rising clock edge at a pin, at one corner; empty where the clock
 # does not reach it.
