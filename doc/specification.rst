@@ -684,32 +684,40 @@ Floorplan
 
 The core is a rectangle 1.4 times as wide as it is tall, sized so that
 standard cells (synthesized, with scan flops and taps) and macros fill 63%
-of it. The figures below are the plan's estimate. The outline is set at RTL
-freeze from the measured cell area.
+of it. The plan's estimate below set the early floorplan. At RTL freeze the
+outline was set from the frozen netlist (15,401.5 um2 of cells with flops at
+their scan twin's area, 39,487.7 um2 of macros and about 370 um2 of taps) and
+is now fixed in the floorplan script as 927 rows of 6,489 sites.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - item
-     - estimate
+     - plan's estimate
+     - frozen outline
    * - 10 x ``fakeram7_2048x39``, 20.33 x 166.6 um
-     - 10 x 3,387.0 = 33,869.8 um2
+     - 33,869.8 um2
+     - 33,869.8 um2
    * - 4 x ``fakeram_256x128``, 16.72 x 84 um
-     - 4 x 1,404.5 = 5,617.9 um2
-   * - macros
-     - 39,487.7 um2
-   * - standard cells (plan's estimate)
+     - 5,617.9 um2
+     - 5,617.9 um2
+   * - standard cells and taps
      - 13,300 um2
+     - 15,782.6 um2
    * - core at 63%
-     - (39,487.7 + 13,300) / 0.63 = 83,790 um2
-   * - height at 1.4:1
-     - sqrt(83,790 / 1.4) = 244.6, so 245 um
-   * - width
-     - 1.4 x 244.6 = 342.5, so 342 um (342 x 245 = 83,790 um2)
+     - 83,790 um2
+     - 87,702.6 um2 (63.02% filled)
+   * - core, width x height
+     - 342 x 245 um
+     - 350.406 x 250.290 um (6,489 sites of 0.054 um, 927 rows of 0.27 um)
+   * - die, with a 1.08 um margin
+     - n/a
+     - 352.566 x 252.450 um, 89,005 um2
 
-The macros alone take 47% of the core. Outside them the cells see a
-placement density of only about 30%, which leaves room for the 512-bit buses.
+The macros alone take 45% of the core. Outside them the cells see a
+placement density of only about a third, which leaves room for the 512-bit
+buses.
 
 The 14 macros stand in one row along the north edge in data-flow order from
 west to east: label ways, static context, mutable state, then the TDM buffer
@@ -745,13 +753,13 @@ open into a common 10-um channel and the back sides abut.
      - ``u_bank[0..1]`` MY, ``u_bank[2..3]`` R0
      - address and write registers
 
-The row is 10 x 20.33 + 2 x 16.72 + 6 x 10 = 296.7 um wide. On a 342-um core
-that leaves 22.6 um at each end, and at least 15 um must stay free at the
+The row is 10 x 20.33 + 2 x 16.72 + 6 x 10 = 296.7 um wide. On the 350.4-um
+core that leaves 26.8 um at each end, and at least 15 um must stay free at the
 west and east edges for the ingress and egress registers and their pins.
 Every macro's bottom edge lies on one line, 168 um below the north edge, so
 the read-data pins line up over the logic. The 1.4 um left above the shorter
 macros is blocked for placement, because rows that short would get no taps.
-Below the row the logic strip is 245 - 168 = 77 um tall.
+Below the row the logic strip is 250.3 - 168 = 82.3 um tall.
 
 The mutable-state channel holds the whole loop of the segment-context stage.
 Label compare and static-context select sit in the strip under their
