@@ -77,20 +77,36 @@ proc port_hold_margin {} {
 
 # Hold repair. Each cell that it adds is marked with the stage (the hold_repair property), so that
 # the hold-buffer figures count exactly these cells, whatever their names.
-proc repair_hold {stage args} {
-    set block [ord::get_db_block]
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] 1
-    }
-    repair_timing -hold {*}$args {*}$::repair_hold_options
+proc mark_new_cells {before stage pattern} {
     set added 0
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]]} continue
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]] || ![string match $pattern [$inst getName]]} continue
         odb::dbStringProperty_create $inst hold_repair $stage
         incr added
     }
-    puts "$stage: hold repair added $added cells"
+    return $added
+}
+
+proc cell_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc repair_hold {stage args} {
+    set before [cell_names]
+    repair_timing -hold {*}$args {*}$::repair_hold_options
+    puts "$stage: hold repair added [mark_new_cells $before $stage *] cells"
+}
+
+# Setup repair. The layout tool's setup repair also mends hold where it finds ends that miss, and
+# names those buffers as hold repair does (hold<N>), so they are marked too.
+proc repair_setup {stage args} {
+    set before [cell_names]
+    repair_timing -setup {*}$args
+    puts "$stage: setup repair added [mark_new_cells $before ${stage}_setup hold*] hold buffers"
 }
 
 proc save_stage {name} {

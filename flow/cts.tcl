@@ -397,7 +397,7 @@ stage_report "clock tree, before repair" $reports/cts_tree.txt
 # Repair at both corners. Hold repair aims just under zero slack, on top of the SDC's 8 ps of
 # uncertainty: at zero or above, the layout tool also pads hundreds of ends that meet hold
 # narrowly, and the routed design is repaired again on extracted wires anyway.
-repair_timing -setup -setup_margin 10
+repair_setup cts -setup_margin 10
 estimate_parasitics -placement
 # The HB delay cells, which the flow otherwise bars with the other weak xp cells, give more delay
 # per area than the smallest buffer and keep hold buffers within their share of cell area.

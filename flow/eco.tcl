@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # no others. The ports keep the 2 ps that port_hold_margin adds.
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -setup -setup_margin 2 {*}$repair_setup_options
+repair_setup eco -setup_margin 2 {*}$repair_setup_options
 port_hold_margin
 repair_hold eco -hold_margin -0.01
 shift_mode

@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 stage_report "global route" $reports/route_global_timing.txt
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 {*}$repair_setup_options
+repair_setup route -setup_margin 5 {*}$repair_setup_options
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 port_hold_margin
 repair_hold route -hold_margin -0.01
