@@ -121,3 +121,10 @@ reason = "the rate is held while ts_rate_req is high and captured when the synch
 what = "unread_input"
 names = ["ahb_htrans[0]", "in_meta[24]", "in_meta[25]", "in_meta[26]", "in_meta[27]", "in_meta[28]", "in_meta[29]", "in_meta[30]", "in_meta[31]", "in_meta[32]", "in_meta[33]", "in_meta[34]", "in_meta[35]", "in_meta[36]", "in_meta[37]", "in_meta[38]", "in_meta[39]"]
 reason = "in_meta bits 39:24 are reserved and ignored on ingress (interface document, section Ingress); the host port only needs htrans bit 1 to tell an active transfer, since it treats NONSEQ and SEQ alike"
+
+# Clock gates at idle. The run watches every clock gate cell, which the design's own bench may
+# not reach into, so it is a bench of its own.
+[[extra_bench]]
+top = "pws_tb"
+files = ["tb/pws_reference.sv", "tb/pws_gate_watch.sv", "tb/pws_tb.sv"]
+plusargs = ["+test=idle_clocks"]

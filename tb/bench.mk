@@ -12,7 +12,7 @@ BENCH_TB ?= $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])' 2>/dev/null ||
 BENCH_PERIOD ?= $(shell $(BENCH_JSON) 'd["clocks"][0]["period_ns"]' 2>/dev/null || echo 0.7407)
 BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv
 
-.PHONY: bench bench-build xcheck xcheck-noreset
+.PHONY: bench bench-build bench-misses xcheck xcheck-noreset
 
 bench-build: $(BENCH_OBJ)/pws_tb
 
@@ -45,6 +45,26 @@ bench: $(BENCH_OBJ)/pws_tb
 	end=$$(date +%s.%N); \
 	printf "all runs: %.1f s\n" $$(echo "$$end - $$start" | bc); \
 	test $$failed -eq 0
+
+# Runs that fail, kept as open items. Sign-off's bench (design.json) takes at most twelve runs,
+# and one failing run there stops its coverage and mutant checks, so these run here instead:
+# the engine rate at 8-byte outgoing payloads, and two random seeds on which a plain packet that
+# enters just after backpressure leaves at 13 and 14 cycles. The target prints each verdict and
+# fails while any run fails.
+BENCH_MISSES = +test=engine_small,+test=random +seed=115,+test=random +seed=132
+bench-misses: $(BENCH_OBJ)/pws_tb
+	@mkdir -p $(BENCH_LOGS)
+	@failed=0; \
+	for args in $$(echo "$(BENCH_MISSES)" | tr ' ,' '~ '); do \
+	  args=$$(echo "$$args" | tr '~' ' '); \
+	  name=miss_$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  $(BENCH_OBJ)/pws_tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_LOGS)/$$name.log 2>&1 < /dev/null; \
+	  if grep -q "BENCH PASS" $(BENCH_LOGS)/$$name.log && ! grep -q -e "BENCH FAIL" -e "BENCH ERROR" -e "%Error" $(BENCH_LOGS)/$$name.log; then \
+	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-40s %s  %s\n" "$$args" $$verdict "$$(grep -h -e '^FIGURE' -e 'BENCH ERROR' $(BENCH_LOGS)/$$name.log | head -3 | tr '\n' ' ')"; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "bench-misses: $$failed listed runs still fail"; exit 1; fi; \
+	echo "bench-misses: every listed run passes, so the list can go"
 
 # four-state check that no control output is unknown after reset; the simulator comes from tools/
 XCHECK_FILES = $(BENCH_MODELS) $(BENCH_RTL) tb/pws_xcheck_tb.sv

@@ -1777,6 +1777,164 @@ module pws_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // engine rate at small outgoing payloads
+
+  // One channel of engine 0 is kept full from 256-byte incoming payloads, and its outgoing
+  // payload rate is taken over the engine packets after the first few. The incoming packets
+  // are paced by what has left, so that the ring never refuses one: the model frees a slot
+  // as soon as it has built from it, the slice only once the engine has read it.
+  task automatic engine_payload_rate(int id, int out_units, output real rate);
+    pws_channel channel;
+    int out_bytes;
+    int in_bytes;
+    int limit;
+    int sent;
+    longint base;
+    longint start;
+    longint starts[$];
+    localparam int SETTLE = 16;
+    localparam int MEASURED = 160;
+
+    out_bytes = 8 * out_units;
+    channel = model.channels[stimulus.segments[id].engine][stimulus.segments[id].channel];
+    in_bytes = channel.in_payload();
+    limit = (int'(channel.slots) - 3) * in_bytes;
+    base = engine_payload_bytes;
+    start = core_cycle;
+    sent = 0;
+    while ((engine_payload_bytes - base) / out_bytes < SETTLE + MEASURED + 1) begin
+      if (send_queue.size() == 0 && sent - int'(engine_payload_bytes - base) + in_bytes <= limit) begin
+        send(stimulus.tdm_packet(id), 0);
+        sent += in_bytes;
+      end
+      @(posedge core_clk);
+      if (core_cycle - start > 40000) begin
+        fail($sformatf("%0d-byte payloads: %0d engine packets in 40000 cycles", out_bytes,
+                       (engine_payload_bytes - base) / out_bytes));
+        break;
+      end
+    end
+    engine_starts(start, starts);
+    rate = out_bytes * start_rate(starts, SETTLE, SETTLE + MEASURED);
+    drain();
+  endtask
+
+  task automatic test_engine_small();
+    int sizes[5] = '{1, 2, 4, 8, 13};
+    real rate;
+    start_run();
+    foreach (sizes[i]) begin
+      setup_channel(0, i, 32, sizes[i], 48 * i, 12, 1, 1, 16'($urandom()));
+      add_segment(10 + i, 30 + i, 2'd2, 1, 1, 1, 1, 1, 0, i);
+    end
+
+    foreach (sizes[i]) begin
+      step($sformatf("one channel kept full, %0d-byte outgoing payloads", 8 * sizes[i]));
+      engine_payload_rate(10 + i, sizes[i], rate);
+      print_figure($sformatf("engine_%0d_payload_bytes_per_cycle", 8 * sizes[i]), rate);
+      if (i == 0 && rate < 8.0)
+        fail($sformatf("an engine moved %0.2f payload bytes per cycle at 8-byte payloads, expected 8", rate));
+    end
+    for (int c = 0; c < 5; c++)
+      host_check(ADDR_CHANNELS + 20'(32 * c + 'h18));
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // gated clocks at idle
+
+  // filled by tb/pws_gate_watch.sv, which the idle clock bench adds
+  bit gate_watching;
+  int gate_edges[string];
+
+  function automatic string gate_label(string name);
+    string label;
+    label = name;
+    if (label.len() > 11 && label.substr(0, 10) == "pws_tb.dut.")
+      label = label.substr(11, label.len() - 1);
+    return label;
+  endfunction
+
+  function automatic bit is_root_gate(string name);
+    for (int i = 0; i + 10 <= name.len(); i++)
+      if (name.substr(i, i + 9) == "u_clocking")
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic watch_gates(int cycles);
+    foreach (gate_edges[name])
+      gate_edges[name] = 0;
+    gate_watching = 1;
+    wait_core(cycles);
+    gate_watching = 0;
+  endtask
+
+  // The slice is quiet at its ports from here: every packet has left and every host access
+  // has been answered. A group's gate closes one edge after its busy term falls, and the
+  // four-phase host crossing takes a few cycles more, so 64 cycles are left to settle.
+  task automatic check_idle(string after);
+    int roots;
+    wait_core(64);
+    watch_gates(256);
+    roots = 0;
+    foreach (gate_edges[name]) begin
+      roots += is_root_gate(name);
+      if (gate_edges[name] != 0)
+        fail($sformatf("gated clock %s passed %0d edges at idle after %s", gate_label(name), gate_edges[name], after));
+    end
+    $display("idle after %s: %0d clock gates watched, %0d of them root gates", after, gate_edges.size(), roots);
+    if (roots < 7 + engines)
+      fail($sformatf("%0d root clock gates seen, expected %0d", roots, 7 + engines));
+  endtask
+
+  task automatic test_idle_clocks();
+    logic [31:0] value;
+    logic [38:0] entry;
+    int id;
+    start_run();
+    add_segment(1, 1, 2'd0);
+    add_segment(2, 2, 2'd1);
+    add_segment(3, 3, 2'd3, 1, 0);
+    setup_channel(0, 0, 8, 16, 0, 8, 1, 1);
+    add_segment(4, 4, 2'd2, 1, 1, 1, 1, 1, 0, 0);
+
+    step("idle after the tables were written");
+    check_idle("table writes");
+
+    step("every root gate runs under traffic");
+    fork
+      watch_gates(600);
+      for (int i = 0; i < 120; i++)
+        send(i % 4 == 0 ? stimulus.tdm_packet(4) : stimulus.random_packet($urandom_range(3, 1), 200), 0);
+    join
+    foreach (gate_edges[name])
+      if (is_root_gate(name) && gate_edges[name] == 0)
+        fail($sformatf("gated clock %s never ran under traffic", gate_label(name)));
+    drain();
+    check_idle("traffic");
+
+    step("idle after each kind of host access");
+    id = 3;
+    read_entry(ADDR_LABEL + 20'(stimulus.segments[id].way * 'h4000)
+               + 20'(8 * int'(way_index({stimulus.segments[id].space, stimulus.segments[id].label}, stimulus.segments[id].way))), entry);
+    check_idle("a label read");
+    write_label(3, 24'h5a5a5a, 0, 9);
+    check_idle("a label write");
+    read_entry(ADDR_STATIC + 20'(16 * 3), entry);
+    check_idle("a static context read");
+    read_mutable(3, entry);
+    check_mutable_reads();
+    check_idle("a mutable state read");
+    host_check(ADDR_CHANNELS + 'h0C);
+    check_idle("a channel register read");
+    host_check(ADDR_COUNTERS);
+    check_idle("a counter read");
+    host_read(ADDR_TS_NOW, value);
+    check_idle("a timestamp read");
+  endtask
+
+  // ------------------------------------------------------------------
   // filler for lost and dropped payloads, and payloads left out with L
 
   task automatic test_filler();
@@ -2652,6 +2810,8 @@ module pws_tb;
       "line_rate": test_line_rate();
       "mixed": test_mixed();
       "engine_rate": test_engine_rate();
+      "engine_small": test_engine_small();
+      "idle_clocks": test_idle_clocks();
       "filler": test_filler();
       "buffer": test_buffer();
       "lookup": test_lookup();
