@@ -318,13 +318,17 @@ targets:
 	echo "targets: every target met or pending, and every damaged case missed"
 
 # Everything from the RTL to GDS, then the whole sign-off and the project's own checks. Each
-# part runs even when an earlier one failed, and the target fails if any did.
-signoff: $(BUILD)/final.gds
+# part runs even when an earlier one failed, and the target fails if any did. SIGNOFF_FLAGS=--record
+# has the sign-off write runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff_full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory targets || failed="$$failed targets"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(BUILD)/final.def SCAN_SIM=build/scan_sim/final || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory equiv check-route xcheck || failed="$$failed equiv-route-xcheck"; \
+	$(MAKE) --no-print-directory views views-check || failed="$$failed views"; \
+	$(MAKE) --no-print-directory bench-misses || failed="$$failed bench-misses"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:

@@ -1,0 +1,198 @@
+Engine rate at small outgoing payloads
+======================================
+
+The bench run ``engine_small`` keeps one channel of engine 0 busy and measures
+how fast its packets leave. The channel takes 256-byte incoming payloads into
+a ring of 12 slots. The testbench sends the next incoming packet whenever at
+most eight slots of payload are waiting, so the engine never runs dry and the
+ring never refuses a packet. The rate is taken at the egress over 160 engine
+packets, after the first 16. It is asserted at 8-byte outgoing payloads, the
+smallest that the interface allows, against the 8 bytes a cycle that every
+engine must move, and it is printed for 16, 32, 64 and 104 bytes.
+
+::
+
+  $ make bench BENCH_THREADS=3
+  test=engine_rate    pass  0.1 s  FIGURE engine_bytes_per_cycle 8.6250 FIGURE engine_payload_bytes_per_cycle 8.0000
+  test=engine_small   FAIL  0.2 s  FIGURE engine_8_payload_bytes_per_cycle 1.4884 FIGURE engine_16_payload_bytes_per_cycle 2.9224
+                                   FIGURE engine_32_payload_bytes_per_cycle 5.2245 FIGURE engine_64_payload_bytes_per_cycle 5.5652
+                                   FIGURE engine_104_payload_bytes_per_cycle 7.2035
+
+  $ build/tb/obj/pws_tb +test=engine_small +period_ns=0.7407
+  BENCH ERROR 4296.8 ns: an engine moved 1.49 payload bytes per cycle at 8-byte payloads, expected 8
+
+Every other run passes. The column without refill comes from a copy of the run
+with a probe on the engine, which fills the ring first and then stops sending,
+so that no row write competes with the engine's reads. That copy is not kept.
+The 256-byte figure without refill is the ``engine_rate`` run.
+
+Payload bytes a cycle, with the ring refilled as in the run and without:
+
+======= ===== ======= ========= ==========================================
+payload beats refill  no refill bound
+======= ===== ======= ========= ==========================================
+8       1     1.49    1.50      3 packets in flight, 16-cycle loop
+16      1     2.92    3.01      the same loop
+32      1     5.22    5.37      the same loop, 4 cycles of fill
+64      2     5.57    5.82      2 packets in flight, 22-cycle loop
+104     2     7.20    7.43      13 units of fill take 14 cycles
+128     3     7.53    8.00      row writes delay the reads
+256     5     7.53    8.00      row writes delay the reads
+======= ===== ======= ========= ==========================================
+
+Cause
+-----
+
+At 8 bytes every packet is a single beat, and each needs a marker of its own.
+A packet can wait in three places: the fill area, the send area and the output
+register in ``pws_repack``. The probe shows the same loop for every packet:
+
+===== ==============================================================
+cycle event
+===== ==============================================================
+0     fill starts, the previous fill moves to the send area
+1     the walker issues its single 8-byte read
+2     the read is granted
+3     the read is on its way with its fill-end flag, so the engine
+      asks for its gap
+4     ``gap_req`` is high in a slot cycle and the marker takes the slot
+5     the slot is granted (``gap_ack``) and the marker enters S0
+14    the marker reaches the FIFO exit and the egress takes the beat
+15    the output register loads the send area's packet
+16    the fill area moves to the send area and the next fill starts
+===== ==============================================================
+
+Three packets therefore leave every 16 cycles, 24 bytes in 16 cycles. More
+staging areas or more gap requests in flight would not reach 8 bytes a cycle
+at this size on their own, because three more limits sit below it and the
+egress leaves no margin. The ingress takes at most one marker every two cycles
+(4 bytes a cycle with one packet to a gap). ``gap_req`` is registered and stays
+low for a cycle after each ``gap_ack``, so the markers come at most one every
+four cycles (2 bytes a cycle). A fill of one unit costs the walker two cycles
+(4 bytes a cycle). The egress carries one packet a beat, so 8 bytes a cycle at
+this size needs every egress beat, with no plain packet and no other engine in
+between. The ingress side also needs incoming payloads of 16 bytes or more,
+since a start comes at most every two cycles.
+
+From 64 bytes a packet has two beats and cannot wait whole in the output
+register, so only two packets are in flight. The fill takes 8 cycles, the
+egress takes the first beat about 13 cycles after the last read and the second
+beat a cycle later, so two packets take 22 cycles (5.8 bytes a cycle). The
+specification's estimate of 10.5 cycles for 64 bytes is close, but its claim
+of 8 bytes a cycle from about 104 bytes is not met. At 104 bytes the walker
+limits the rate: reads of two units are followed by a free cycle, the odd last
+unit is read alone, and the next fill starts a cycle later, so 13 units take
+14 cycles (7.43 bytes a cycle). Without refill, 8 bytes a cycle is reached
+from 112 bytes at even unit counts. While the ring is being refilled, the row
+writes of each 256-byte payload take the macros for four to five cycles, and
+the engine's two-entry read queue covers only part of that, which leaves
+7.53 bytes a cycle even at 256 bytes.
+
+Proposed change
+---------------
+
+Several small packets should go out behind one gap. For outgoing payloads of
+8, 16 and 32 bytes, a fill would take as many payloads of the channel as fit
+in the 256-byte staging area (32 packets at 8 bytes), and the engine would ask
+for one gap of that many beats. The egress would then take the packets back to
+back, each beat holding its own label entry, control word and RTP header with
+``tx_next`` advanced once per packet. A marker every 32 cycles is then far
+below the ingress and ``gap_req`` limits. At 8 bytes the beats out take as
+long as the fill, so with two staging areas a batch still leaves only every
+38 cycles or so (6.7 bytes a cycle). A third staging area brings that to one
+batch every 32 cycles, which is 8 bytes a cycle. Batches alone are enough at
+16 and 32 bytes. With the third area, 64 and 104 bytes are bound by the fill
+alone, and at 104 bytes the walker must also start the next fill in the cycle
+of an odd last unit. A third entry in the engine's read queue would be worth
+a try against the row writes.
+
+The interface document would need to say how a batch is stamped (one RTP
+timestamp for the batch, or one for each packet) and how many beats a gap may
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - part
+     - cells
+     - area um2
+   * - third staging area, 2,200 scan flops
+     - 2,200
+     - 800
+   * - its beat select into the output register
+     - 800
+     - 100
+   * - batch control, per-packet header, 6-bit beat counts in ingress,
+       repack and egress
+     - 900
+     - 140
+   * - walker start on an odd last unit
+     - 20
+     - 5
+   * - total, synthesized
+     - about 3,900
+     - about 1,050
+   * - total after layout, which now adds a fifth
+     -
+     - about 1,250
+
+The frozen core is 350.4 x 250.3 = 87,705 um2 and started at 63%. The change
+would move the starting utilization to about 64.2% and the routed one from
+65.4% to about 66.8%, and the cell count from 76,053 to about 80,000
+synthesized. A cheaper variant, which splits each staging area into two
+halves of 128 bytes for small payloads instead of adding a third area, needs
+no new payload flops but about 1,000 cells of header registers and control.
+It has not been worked through.
+
+Attempt at the cause
+--------------------
+
+The proposal was built in a copy of the repository and not taken into the
+frozen RTL. A fill of outgoing payloads of 128 bytes or less takes
+floor(256/out_payload) packets behind one gap when the ring holds 256 bytes,
+with every packet of the batch stamped at the end of the fill and the gap
+holding at most 32 beats. A third staging area sits between fill and send,
+the read queue has three entries, up to three markers per engine may be
+outstanding, and the egress stays on the engine until the batch's last beat.
+The run's assertion was kept, and ``engine_small`` was folded into
+``engine_rate``, so that the bench kept twelve runs.
+
+=========== ========== =================================================
+payload     frozen     attempt, over the run's 160-packet window
+=========== ========== =================================================
+8           1.49       8.00 (6.53 over 960 packets)
+16          2.92       6.53
+32          5.22       6.53
+64          5.57       8.00
+104         7.20       8.00
+=========== ========== =================================================
+
+All twelve runs passed in the copy, and ``make xcheck`` passed. Synthesis gave
+80,958 cells (76,053 frozen), 2,475 more registers and 1,146 um2 more area.
+No layout, equivalence check or sign-off group was run on it.
+
+The attempt does not keep 8 bytes a cycle at small payloads. Over 960 packets
+the 8-byte rate falls to 6.53, because the 256-byte incoming packets that
+refill the ring pass the same packet-FIFO exit as the engine's beats: at
+8-byte payloads every egress beat carries 8 payload bytes, so 8 bytes a cycle
+would need every exit cycle for engine beats and none for the packets that
+feed them. The 16 and 32-byte batches use 32 egress cycles just as the 8-byte
+ones do, since the send area moves one unit a cycle between packets. Its
+margins were also argued rather than shown: the marker charge that keeps the
+``mixed`` run within its latency rests on a rule that failed in two simpler
+forms, and no run resets or clears an engine in the middle of a batch.
+
+The frozen RTL is therefore kept, and the run stays in the testbench as a
+listed miss with its figure of 1.49 bytes a cycle. The specification's
+statement that an engine keeps 8 bytes a cycle from about 104 bytes is not
+met either (7.20 with refill).
+
+Where the run stands
+--------------------
+
+Sign-off allows one list of open items, ``signoff/pending``, and refuses a run
+with a second one, so the miss is listed there. In the design's own list of
+runs, a thirteenth run fails sign-off's design check (twelve at most), and a
+failing run in that list stops the coverage and mutant checks, which need
+every run to pass before they judge anything.
