@@ -11,8 +11,8 @@ LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT = BUILD=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads 8 -no_splash -exit
 
 # Parasitics of a routed DEF: OpenROAD extracts them, because laypnr's extract_parasitics gives
-# the same SPEF with and without the cuts' resistance set, and 185.9 pF of wire capacitance
-# where sign-off's extraction of the same layout gives 170.3 pF.
+# the same SPEF with and without the cuts' resistance set, and 200.0 pF of net capacitance on the
+# layout of run 11 where OpenROAD's extraction gives 185.1 pF, as sign-off does.
 EXTRACT = openroad -threads 4 -no_init -no_splash -exit
 
 # GDS merge: KLayout's Python module streams the DEF with the platform's layer map and the cells'
