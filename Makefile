@@ -230,6 +230,8 @@ include flow/views.mk
 TARGET_DB ?= $(BUILD)/final.odb
 TARGET_LOGS = build/targets/logs
 TARGET_OFFSETS ?= $(BUILD)/reports/offsets.txt
+# the routed parasitics that the flow extracted beside the database, for the power windows
+TARGET_SPEF ?= $(TARGET_DB:.odb=.spef)
 TARGET_ENV = TARGET_DB=$(TARGET_DB) TARGET_OFFSETS=$(TARGET_OFFSETS)
 TARGET_RUN = $(TARGET_ENV) $(TARGET_LAYOUT)
 TARGET_SESSIONS = LAYOUT="$(TARGET_LAYOUT)" EXTRACT="$(EXTRACT)" scripts/target_corners.sh
@@ -267,8 +269,8 @@ hold-buffers:
 slvt-cells:
 	$(call target_check,$@,$(TARGET_RUN) scripts/slvt_cells.tcl)
 idle-power:
-	$(call target_check,$@,TARGET_DB=$(TARGET_DB) LAYOUT="$(TARGET_LAYOUT)" SIM_NETLIST="$(SIM_NETLIST)" \
-		SIM_NETLIST_TOP="$(SIM_NETLIST_TOP)" PERIOD=$(BENCH_PERIOD) scripts/idle_power.sh)
+	$(call target_check,$@,TARGET_DB=$(TARGET_DB) TARGET_SPEF=$(TARGET_SPEF) LAYOUT="$(TARGET_LAYOUT)" \
+		SIM_NETLIST="$(SIM_NETLIST)" SIM_NETLIST_TOP="$(SIM_NETLIST_TOP)" PERIOD=$(BENCH_PERIOD) scripts/idle_power.sh)
 
 clock-skew-bad:
 	$(call target_bad,clock-skew,TARGET_CASE=tests/cases/late_register.tcl $(TARGET_ENV) $(TARGET_SESSIONS) scripts/clock_skew.tcl ss ff)
@@ -294,7 +296,7 @@ idle-power-bad:
 	@mkdir -p build/targets/power_bad
 	ln -sf ../power/idle.vcd build/targets/power_bad/load.vcd
 	ln -sf ../power/load.vcd build/targets/power_bad/idle.vcd
-	$(call target_bad,idle-power,POWER_DIR=build/targets/power_bad $(TARGET_RUN) scripts/idle_power.tcl)
+	$(call target_bad,idle-power,POWER_DIR=build/targets/power_bad TARGET_SPEF=$(TARGET_SPEF) $(TARGET_RUN) scripts/idle_power.tcl)
 
 # doc/clock_offsets.rst from the routed layout, with RUN_NAME naming the run in its first line
 RUN_NAME ?=

@@ -8,10 +8,12 @@ answers the host on the south. The copies are identical and exchange no
 signals with each other.
 
 Figures that follow the layout are marked with the run that made them. They
-come from run 7 of the run table (``runs/README.rst``), the routed layout in
-``build/pws_slice/final.odb``, and from the sign-off run made on it
-(``runs/signoff.rst``). Each names the command that gives it again, so that
-the notes can be brought up to date on the signed-off layout.
+come from run 11 of the run table (``runs/README.rst``), the routed layout in
+``build/pws_slice/final.odb``, and from the clean-checkout sign-off of commit
+339fdcf, which built that layout from a clean checkout and ran
+``make signoff`` on it (``runs/closure.rst``). Each names the command that
+gives it again, so that the notes can be brought up to date on the signed-off
+layout.
 
 Views
 -----
@@ -61,19 +63,19 @@ tape-out the chip should be timed flat in any case, with each copy's netlist
 and SPEF.
 
 ``make views-check`` tests the timing views against the layout at SS and FF.
-It times the routed block with its SPEF, and a small top that holds the
-block as a macro by its LEF and Liberty alone, both with the same clocks and
-port delays, and compares every port. It fails on a difference over 10 ps,
-on a port missing from either view, and on a report that it cannot read.
-``make views-check-bad`` shows that it fails on a view with one slowed arc,
-on an abstract without one pin and on a garbled report. On run 7 every ``in_*``, ``out_*``,
-``ahb_*``, ``ts_sync`` and scan port agreed within 1.0 ps at SS and 0.6 ps at
-FF. The resets are the exception. The block bounds them by one period from
-the pin without clock latency, and the views turn that bound into a check
-against the clock pin, which credits the clock tree. The views therefore give
-the resets 309 ps (SS) and 195 ps (FF) more slack than the block has. The
-top should treat the resets as asynchronous, as described below, and not
-rely on those arcs.
+It times the routed block with its SPEF, and a small top that holds the block
+as a macro by its LEF and Liberty alone, both with the same clocks and port
+delays, and compares every port. It fails on a difference over 10 ps, on a
+port missing from either view, and on a report that it cannot read.
+``make views-check-bad`` shows that it fails on a view with one slowed arc, on
+an abstract without one pin and on a garbled report. On run 11 every ``in_*``,
+``out_*``, ``ahb_*``, ``ts_sync`` and scan port agreed within 1.1 ps at SS and
+0.6 ps at FF. The resets are the exception. The block bounds them by one
+period from the pin without clock latency, and the views turn that bound into
+a check against the clock pin, which credits the clock tree. The views
+therefore give the resets 307 ps (SS) and 194 ps (FF) more slack than the
+block has. The top should treat the resets as asynchronous, as described
+below, and not rely on those arcs.
 
 Outline and pins
 ----------------
@@ -115,14 +117,15 @@ The IR analysis of sign-off is static, at TT (0.70 V), with the cell power of
 the sustained workload and 4 mW for each 2048x39 macro and 6 mW for each
 256x128 macro (64 mW along the north row). It feeds each rail over all 33 of
 its M9 straps, because the configuration names no feed points, so its figure
-is the block's own drop from its pins to the cells. The sign-off run
-``build/signoff_s0`` on run 7 read 3.04 mV (0.43%) on VDD and 2.75 mV (0.39%)
-on VSS (``ir/VDD.log``, ``ir/VSS.log``). The specification plans bumps 50 um
-apart on the mesh, and that pitch has not been analysed.
+is the block's own drop from its pins to the cells. The clean-checkout
+sign-off of run 11 read 3.27 mV (0.47%) on VDD and 2.76 mV (0.39%) on VSS
+(``ir/VDD.log``, ``ir/VSS.log``), both worst at the north edge, at the clock
+buffer of ``u_context.u_static[3].u_macro``. The specification plans bumps
+50 um apart on the mesh, and that pitch has not been analysed.
 
 The drops of the two levels add. The specification allows 3% of the supply
 on each rail from the bump to the cells, and planned 2% of it for the block
-and 1% for the top. The block takes 0.43%, so the top has 2.57% for its
+and 1% for the top. The block takes 0.47%, so the top has 2.53% for its
 drop between a bump and the block's M9 straps. A bump plan that feeds a copy from fewer
 points than its M9 straps, or feeds two copies from one bump, adds drop
 inside the block as well, which needs a new analysis of the block with the
@@ -136,7 +139,7 @@ and the root clock gates placed beside the pin, and reaches the registers
 through trunks on M6 and M7. ``hclk`` and ``ts_clk`` are asynchronous to it
 and feed small trees near their pins. ``scan_clk`` is used only in shift.
 
-.. list-table:: Register clock arrival from an ideal edge at the pin, run 7
+.. list-table:: Register clock arrival from an ideal edge at the pin, run 11
    :header-rows: 1
    :widths: 14 10 14 12 14 12 24
 
@@ -149,60 +152,124 @@ and feed small trees near their pins. ``scan_clk`` is used only in shift.
      - timing view, ps
    * - ``core_clk``
      - SS
-     - 319.9
-     - 337.0
-     - 358.1
-     - 38.2
-     - 242.5 to 371.2
+     - 324.9
+     - 339.4
+     - 361.5
+     - 36.6
+     - 249.9 to 374.5
    * - ``core_clk``
      - FF
-     - 202.9
-     - 218.4
-     - 238.1
-     - 35.2
-     - 164.8 to 245.7
+     - 207.6
+     - 221.7
+     - 242.6
+     - 35.0
+     - 170.7 to 248.7
    * - ``hclk``
      - SS
-     - 327.9
-     - 330.1
-     - 333.4
-     - 5.5
-     - 318.7 to 342.1
+     - 324.6
+     - 325.8
+     - 328.8
+     - 4.2
+     - 314.6 to 337.6
    * - ``hclk``
      - FF
-     - 209.3
-     - 210.7
-     - 214.4
-     - 5.1
-     - 203.3 to 219.7
+     - 207.0
+     - 208.9
+     - 212.6
+     - 5.6
+     - 200.9 to 218.2
    * - ``ts_clk``
      - SS
-     - 338.2
-     - 339.7
-     - 340.8
-     - 2.6
-     - 329.0 to 349.5
+     - 335.8
+     - 336.5
+     - 338.3
+     - 2.5
+     - 326.5 to 346.7
    * - ``ts_clk``
      - FF
-     - 216.3
-     - 217.2
-     - 218.2
-     - 1.9
-     - 211.3 to 222.9
+     - 214.3
+     - 215.1
+     - 216.7
+     - 2.4
+     - 209.4 to 221.2
 
 The arrivals are those of the registers, from ``make views-check``
-(``build/views_check/block_*_clocks.tsv``). The ``BUFx4`` driver that the
-block's SDC puts on the pin adds about 9 ps to each, and sign-off read a mean
-of 345.5 ps for ``core_clk`` at SS with it. The last column is the timing
+(``build/views_check/block_*_clocks.tsv``). The last column is the timing
 views' rising ``min_clock_tree_path`` and ``max_clock_tree_path``. These
-include the SRAM macros, which the tree clocks 33 to 80 ps before the
-registers on purpose (``build/pws_slice/reports/offsets.txt``).
+include the SRAM macros, which the tree clocks 7 to 80 ps before the
+registers at SS on purpose (``make clock-offsets``, and the
+`offset table <clock_offsets.rst>`_ for each macro).
+
+The ``BUFx4`` driver that the block's SDC puts on the pin adds about 9 ps to
+each arrival at SS and 4 ps at FF. With it the flow's final report
+(``build/pws_slice/reports/final_summary.txt``) and sign-off read these
+register arrivals:
+
+.. list-table:: Register clock arrival with the SDC's driver on the pin, run 11
+   :header-rows: 1
+   :widths: 14 10 14 12 14 12 24
+
+   * - clock
+     - corner
+     - earliest, ps
+     - mean, ps
+     - latest, ps
+     - skew, ps
+     - sign-off mean, ps
+   * - ``core_clk``
+     - SS
+     - 334.5
+     - 349.0
+     - 371.1
+     - 36.6
+     - 347.5
+   * - ``core_clk``
+     - FF
+     - 212.0
+     - 226.1
+     - 247.0
+     - 35.0
+     - 225.2
+   * - ``hclk``
+     - SS
+     - 333.3
+     - 334.5
+     - 337.5
+     - 4.2
+     - 332.1
+   * - ``hclk``
+     - FF
+     - 211.0
+     - 212.9
+     - 216.6
+     - 5.6
+     - 211.1
+   * - ``ts_clk``
+     - SS
+     - 344.9
+     - 345.5
+     - 347.3
+     - 2.4
+     - 344.1
+   * - ``ts_clk``
+     - FF
+     - 218.5
+     - 219.3
+     - 220.8
+     - 2.3
+     - 218.4
+
+The last column is sign-off's mean register arrival (``clock_arrival_*`` in
+``report.json``), which lies 0.9 to 2.4 ps under the flow's. ``make
+clock-skew`` reads the same ``core_clk`` skew, 36.6 ps at SS against its limit
+of 60 ps. ``make insertion-delay`` puts the latest register at 371.1 ps at SS
+against its limit of 380 ps (401.4 ps with the late derate).
 
 The block's port budgets count from the mean register arrival, so the
 insertion delay cancels when the neighbours' registers are clocked together
 with the slice's. The chip's tree should therefore deliver ``core_clk`` to
 each copy's pin earlier than to the parser's and traffic manager's
-registers by the mean insertion delay, 337 ps at SS and 218 ps at FF. A tree
+registers by the mean insertion delay, 339 ps at SS and 222 ps at FF. A tree
 that is balanced at SS and scales differently to FF moves the neighbours'
 edges against the slice's by the difference.
 
@@ -210,7 +277,7 @@ The timing card launches ``ts_sync`` with ``ts_clk``, so its budget counts
 from the ``ts_clk`` pin and the two must be routed together. ``hclk`` needs
 no alignment with ``core_clk``. Its budgets count from the mean arrival of
 the ``hclk`` registers, so the fabric's registers should be clocked that much
-after the slice's ``hclk`` pin, 330 ps at SS.
+after the slice's ``hclk`` pin, 326 ps at SS.
 
 Port timing
 -----------
@@ -263,12 +330,12 @@ everywhere.
 
 The timing views give the same timing counted from the clock edge at the
 block pin, which is what a top that uses them sees. The table gives the
-worst port of each group on run 7 (``make views-check``, reports in
+worst port of each group on run 11 (``make views-check``, reports in
 ``build/views_check/top_*.rpt``), with the SDC's uncertainty included. An
 input must arrive by the latest time and must not change before the
 earliest. An output changes between its two clock-to-output times.
 
-.. list-table:: Port timing of the views from the clock pin, run 7
+.. list-table:: Port timing of the views from the clock pin, run 11
    :header-rows: 1
    :widths: 30 34 18 18
 
@@ -278,42 +345,42 @@ earliest. An output changes between its two clock-to-output times.
      - FF, ps
    * - ``in_*`` inputs
      - latest, earliest arrival
-     - 784.5, 323.8
-     - 793.2, 212.6
+     - 738.6, 320.8
+     - 773.8, 205.6
    * - ``in_ready``
      - clock to output
-     - 485.8 to 587.2
-     - 294.2 to 343.7
+     - 461.0 to 551.7
+     - 282.6 to 328.6
    * - ``out_*`` outputs
      - clock to output
-     - 409.6 to 639.9
-     - 254.8 to 383.6
+     - 418.6 to 661.7
+     - 263.1 to 407.2
    * - ``out_ready``
      - latest, earliest arrival
-     - 764.1, 272.6
-     - 766.5, 183.2
+     - 740.8, 242.0
+     - 756.0, 179.5
    * - ``ahb_*`` inputs
      - latest, earliest arrival
-     - 2,153.3, 255.6
-     - 2,369.2, 180.6
+     - 2,154.6, 270.2
+     - 2,369.8, 189.6
    * - ``ahb_*`` outputs
      - clock to output
-     - 454.9 to 862.4
-     - 267.6 to 469.3
+     - 474.0 to 895.6
+     - 276.0 to 478.8
    * - ``ts_sync``, from ``ts_clk``
      - latest, earliest arrival
-     - 6,783.8, -255.2
-     - 7,474.6, -55.5
+     - 6,519.8, -231.8
+     - 7,355.5, -46.6
 
-For example, at SS the mean ``core_clk`` arrival is 337.0 ps, so the
-ingress data may arrive until 784.5 - 337.0 = 447.5 ps after the common edge,
-which leaves 117.5 ps over the 330 ps budget. On the hold side the data may
-change no earlier than 13.2 ps before the common edge at SS (323.8 - 337.0),
-and 5.8 ps before it at FF (212.6 - 218.4). The ingress hold margin is
-therefore only a few picoseconds. A parser whose clock runs ahead of the
-slice's registers by more than its own shortest clock-to-output and wire
-breaks hold at the slice. In the same way ``ts_sync`` may change no earlier
-than 55.5 ps before the ``ts_clk`` edge at the pins at FF.
+For example, at SS the mean ``core_clk`` arrival is 339.4 ps, so the
+ingress data may arrive until 738.6 - 339.4 = 399.2 ps after the common edge,
+which leaves 69.2 ps over the 330 ps budget. On the hold side the data may
+change no earlier than 18.6 ps before the common edge at SS (320.8 - 339.4),
+and 16.1 ps before it at FF (205.6 - 221.7). The ingress hold margin is
+therefore small. A parser whose clock runs ahead of the slice's registers by
+more than its own shortest clock-to-output and wire and those 16 ps breaks
+hold at the slice. In the same way ``ts_sync`` may change no earlier than
+46.6 ps before the ``ts_clk`` edge at the pins at FF.
 
 Scan
 ----
@@ -347,6 +414,8 @@ chains shift together at up to 100 MHz.
 The chains hold 29,161 flops, so a load takes 1,796 ``scan_clk`` cycles.
 ASAP7's scan flop has only an inverted output, so the data inverts along a
 chain. ``flow/scan_stitch.tcl`` builds the chains and prints their lengths.
+On run 11 ``make scan-sim`` shifted the routed netlist for 2,308 ``scan_clk``
+cycles at 10 ns, without cell delays, and every chain passed.
 In shift, ``scan_in`` and ``scan_out`` are timed at 4,000 ps in and out
 against the mean ``scan_clk`` arrival, which is the tester's 40% of the
 period.
@@ -354,14 +423,15 @@ period.
 ``scan_mode`` and ``scan_en`` are held by case analysis in both modes, so
 sign-off does not time their changes. ``scan_en`` drives every scan flop and
 every clock gate through the block's own buffer tree. ``make views-scan-en``
-times it in the shift mode with ``scan_en`` free. On run 7 it reaches the
-29,220 scan-enable pins of the flops and clock gates from 83.6 to 1,830.5 ps
-after the pin at SS, and from 49.6 to 887.4 ps at FF. Against a rising ``scan_clk`` edge at the pins, and
-with the SDC's uncertainty, a change of ``scan_en`` must come at least
-289.3 ps (SS) and 189.5 ps (FF) after one edge, and at least 1,742.7 ps (SS)
-before the next. Each copy has its own tree, so the top only has to bring
-``scan_en`` to the four copies inside that window, buffered as a tree of its
-own. ``scan_mode`` changes only between test and function.
+times it in the shift mode with ``scan_en`` free. On run 11 it reaches the
+29,220 scan-enable pins of the flops and clock gates from 229.2 to 1,346.1 ps
+after the pin at SS, and from 121.1 to 665.1 ps at FF. Against a rising
+``scan_clk`` edge at the pins, and with the SDC's uncertainty, a change of
+``scan_en`` must come at least 163.2 ps (SS) and 129.7 ps (FF) after one edge,
+and at least 1,132.2 ps (SS) and 531.1 ps (FF) before the next. Each copy has
+its own tree, so the top only has to bring ``scan_en`` to the four copies
+inside that window, buffered as a tree of its own. ``scan_mode`` changes only
+between test and function.
 
 Resets
 ------
@@ -437,11 +507,10 @@ checked:
 * an IR analysis with bumps as the feed points,
 * the shift mode and the TT corner in the timing views,
 * the views' reset arcs, which differ from the block as described above,
-* a shift simulation of the routed netlist (``make scan-sim`` on the final
-  layout stops on the SLVT cells of the clock tree, which it has no Liberty
-  for), and
+* a shift simulation of the routed netlist with cell delays
+  (``make scan-sim`` runs without them), and
 * antenna values in the abstract, which the platform's rules do not give.
 
-The open items of sign-off (``signoff/pending``) also stand, among them 3 ps
-of hold at FF on two ``in_data`` inputs, which the ingress hold margin above
-shows from the top's side.
+Sign-off of run 11 passed with no open item. Its least hold slack at an input
+port is 5.8 ps at FF, on ``in_data[457]`` (``timing/func/FF/hold.rpt``), so
+the ingress hold margin above is the one for the top to watch.

@@ -91,6 +91,46 @@ cause, the fix and the figures before and after.
      - 0
      - 17,864
      - 107,592
+   * - 8
+     - commit e19b699 RTL, chains along the tree, hold margins 4, 3 and 2 ps, 8 ps more on the ports
+     - routed
+     - -19.6
+     - -50
+     - +19.3 (FF)
+     - 0
+     - 0
+     - 17,364
+     - 99,670
+   * - 9
+     - as run 8, the port margin measured
+     - routed
+     - -22.5
+     - -25
+     - +19.1 (FF)
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - 10
+     - as run 9, hold repair just under zero slack
+     - routed
+     - +3.7
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 16,950
+     - 92,480
+   * - 11
+     - as run 10, routed parasitics from OpenROAD, no hold false path at the reset ports
+     - routed
+     - +9.3
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 16,950
+     - 92,480
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -104,3 +144,6 @@ Records
 * `Latency behind engine packets and after backpressure <latency.rst>`_ (run 4)
 * `Clock tree and routing <clock_tree_and_routing.rst>`_ (runs 5 to 7)
 * `Whole sign-off run on the routed layout <signoff.rst>`_ (run 7)
+* `Closure of the routed layout <closure.rst>`_ (runs 8 to 11)
+* `Engine rate at small outgoing payloads <engine_rate.rst>`_
+* `Proofs on surviving mutants <mutants.rst>`_

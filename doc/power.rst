@@ -1,0 +1,195 @@
+Power
+=====
+
+The slice's power is taken at the typical corner (TT, 0.7 V, 25 C) from gate-level activity of the
+sustained workload (``+test=workload``) on the routed netlist, with parasitics extracted from the
+routing. The SRAM macros have typical views only, and their power comes from those views' own
+tables, so every figure that includes the macros is an estimate and is marked as one. The
+standard-cell figures use the kit's Liberty, and take from the SRAM views only the slew of the read
+data that the cells receive.
+
+Runs
+----
+
+All figures are of run 11 of the run table, the routed layout that ``build/pws_slice/final.odb``
+held when they were taken (SHA-256 ``277f648f1501``). They come from the clean-checkout sign-off of
+commit ``339fdcf``, which built the layout from a clean checkout of that commit and ran
+``make signoff SIGNOFF_FLAGS=--record`` on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - figures
+   * - whole sign-off run ``build/pws_slice/signoff_full`` (``report.json``, check ``power``)
+     - power of the whole workload run, and each instance's power in ``power/instances.tsv``
+   * - ``make idle-power``, run again on the same layout once it read the flow's extraction
+     - standard-cell power in the full-load and idle windows
+   * - ``make slvt-cells``
+     - SLVT share of cells
+   * - ``make hold-buffers``
+     - hold-buffer area, by the stage that added the cells
+
+Sustained workload
+------------------
+
+Sign-off simulates the whole workload run on the final netlist (9,139 ns), from reset through
+table set-up, full load and the idle window, and averages the power over all of it. Its total is
+111.6 mW (1,020 nJ over the run). To the macros' own power from their views it adds the allowance
+of the locked limits, 4 mW for each 2048x39 macro and 6 mW for each 256x128 macro (64 mW in all),
+which the IR analysis uses. The activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - mW
+     - internal
+     - switching
+     - leakage
+     - total
+   * - standard cells
+     - 15.93
+     - 8.84
+     - 0.13
+     - 24.91
+   * - macros, from their views (estimate)
+     - 20.75
+     - 0.17
+     - 1.80
+     - 22.73
+   * - macro allowance (estimate)
+     -
+     -
+     -
+     - 64.00
+   * - all (estimate)
+     -
+     -
+     -
+     - 111.64
+
+The rows are split by instance from ``power/instances.tsv``. Their sums are the figures of
+``report.json``: 36.69 mW internal, 9.01 mW switching and 1.94 mW leakage, and 86.73 mW for the
+macros with their allowance (estimate). Of the standard cells' 24.91 mW, 12.40 mW is sequential,
+5.71 mW combinational and 6.79 mW in the clock trees.
+
+Full load and idle
+------------------
+
+The testbench prints the bounds of two windows of the workload. Full load runs from the first
+offered packet (one-beat plain packets in every cycle, then plain packets with TDM packets for every
+engine) until the last one is sent, from 1,372.3 to 5,588.9 ns. Idle starts 200 cycles after the
+slice has drained and lasts 2,700 cycles, from 5,806.4 to 7,804.4 ns, with the tables programmed
+and no traffic. ``make idle-power`` simulates each window on the routed netlist and takes its power,
+with the routed parasitics that the flow extracted (``final.spef``, as sign-off extracts them).
+Only the standard cells count towards the idle limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - window
+     - sequential (mW)
+     - combinational (mW)
+     - clock (mW)
+     - standard cells (mW)
+   * - full load
+     - 24.52
+     - 11.96
+     - 13.06
+     - 49.53
+   * - idle
+     - 0.85
+     - 0.36
+     - 0.85
+     - 2.05
+
+Idle standard-cell power is 4.14% of full load, against a limit of 15%. At idle the root gates
+stop every group, and only the ungated branch, the trunk up to the root gates and the small
+``hclk`` and ``ts_clk`` domains are clocked. The macros draw 45.2 mW at full load and 1.8 mW at
+idle (estimates), which is their leakage.
+
+Leakage and threshold voltage
+-----------------------------
+
+Leakage is taken from each instance's power in the sign-off run. Taps, fill and decap cells leak
+nothing in the kit's views and are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - threshold voltage
+     - cells
+     - share of cells
+     - leakage (uW)
+     - share of leakage
+   * - RVT
+     - 77,918
+     - 84.2%
+     - 13.0
+     - 9.7%
+   * - LVT
+     - 12,925
+     - 14.0%
+     - 15.8
+     - 11.8%
+   * - SLVT
+     - 1,688
+     - 1.82%
+     - 104.6
+     - 78.5%
+   * - standard cells
+     - 92,531
+     -
+     - 133.3
+     -
+   * - macros (estimate)
+     - 14
+     -
+     - 1,804.6
+     -
+
+SLVT cells are 1.83% of cells (1,688 of 92,480 as ``make slvt-cells`` counts them, without the
+51 tie cells), against a limit of 25%. Nearly all are buffers of the clock trees and the macro
+branches, with 83 rebuffers from repair, and they carry almost four fifths of the standard-cell
+leakage. Standard-cell leakage is 0.13 mW, about 6% of the idle standard-cell power.
+
+Hold buffers
+------------
+
+Every stage marks the cells that its hold repair adds with the stage's name. The layout tool's setup
+repair also adds hold buffers where it finds hold misses, and the stage marks those too. The 4,464
+marked cells take 296.3 um2, which is 1.75% of the 16,949.8 um2 of standard cells, against a limit
+of under 7%. All of them carry the names that hold repair gives its buffers (``hold<N>``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - stage
+     - hold repair
+     - hold repair, shift mode
+     - setup repair
+     - cells
+   * - clock tree
+     - 1,734
+     - 899
+     - 70
+     - 2,703
+   * - route
+     - 1,284
+     - 473
+     - 4
+     - 1,761
+   * - all
+     - 3,018
+     - 1,372
+     - 74
+     - 4,464
+
+The ECO stage added none. Most are the smallest delay cells (2,791 ``HB1xp67``), and together
+they draw 0.15 mW of the sustained workload's power.
