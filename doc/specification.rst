@@ -455,10 +455,16 @@ could reach the exit with the packet unfinished, so the request waits for the
 last read. Each engine has two staging areas and fills one while a finished
 packet waits for its gap in the other. The gap takes about 11 cycles to
 come round and the packet then takes its beats to leave. The engine
-therefore keeps moving 8 bytes a cycle as long as a fill takes at least that
-long, which holds for outgoing payloads of about 104 bytes and more. With
-smaller ones it waits for a free staging area, and a 64-byte payload then
-leaves about every 10.5 cycles (about 6 bytes a cycle).
+therefore keeps moving 8 bytes a cycle only while a fill takes at least that
+long. With smaller payloads it waits for a free staging area, and every
+one-beat packet needs a gap of its own. The testbench measures 8.0 bytes a
+cycle at 256-byte outgoing payloads while a filled ring drains. With the ring
+being refilled it measures 7.20 at 104 bytes, 5.57 at 64 bytes and 1.49 at 8
+bytes, and a probe outside the bench read 7.53 at 128 and 256 bytes, where
+the row writes delay the engine's reads. The design therefore misses the 8
+bytes a cycle of the requirements while its ring is refilled, and far below
+it at small payloads. This is an open item (run record Engine rate at small
+outgoing payloads).
 
 A row write uses up to four macros and an engine read uses one, and every
 payload byte is written once and read once. The buffer therefore carries at

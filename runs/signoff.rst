@@ -1,6 +1,10 @@
 Whole sign-off run on the routed layout
 =======================================
 
+This record is of the first whole run, on run 7. The run on run 11 from a
+clean checkout, which passed, is in `Closure of the routed layout
+<closure.rst>`_.
+
 The first whole ``signoff run signoff/pws_slice.toml`` was made on run 7 of
 the run table (commit c9438b0's flow, RTL of commit e19b699), in both modes
 and at SS, TT and FF, and took 55 minutes on 6 workers. Its verdict was
