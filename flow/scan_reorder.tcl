@@ -7,8 +7,8 @@
 # by which it is clocked later than the leaf before. A chain that moves to an earlier leaf, or to
 # one within the tolerance, needs no hold buffer on that step.
 
-# The flop whose SI a net reaches, directly or through the buffers that placement repair put
-# on long links. The buffers passed go to the list named by visited.
+# The flop whose SI a net reaches, directly or through the buffers and inverter pairs that
+# placement repair put on long links. The cells passed go to the list named by visited.
 proc next_scan_flop {net visited} {
     upvar $visited passed
     foreach iterm [$net getITerms] {
@@ -17,7 +17,7 @@ proc next_scan_flop {net visited} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
         set found [next_scan_flop [[$inst findITerm Y] getNet] passed]
         if {$found ne ""} {
             lappend passed $inst
@@ -39,10 +39,10 @@ proc chain_flops {chain visited} {
     return $flops
 }
 
-# the buffer input on a net that leads, through buffers alone, to a scan output port
+# the buffer input on a net that leads, through buffers and inverter pairs alone, to a scan output port
 proc scan_out_pin {net} {
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} continue
         set next [[[$iterm getInst] findITerm Y] getNet]
         foreach bterm [$next getBTerms] {
             if {[string match scan_out* [$bterm getName]]} { return $iterm }
