@@ -44,3 +44,38 @@ The repacketized rate in the workload fell from 4.73 to 4.56 bytes a cycle,
 because engine packets no longer overlap the next plain packet. Not proven:
 the scheduler cannot see a stall in the two cycles before a slot, and all
 seeded runs pass, which is evidence and not proof.
+
+Latency just after backpressure
+-------------------------------
+
+The gap that the last paragraph left open shows up once more seeds of the
+``random`` run are tried: on 13 of seeds 1 to 400 (64, 115, 120, 128, 132,
+155, 191, 216, 274, 289, 314, 323 and 399) and on 112 of seeds 401 to 3000, a
+plain packet that enters as a spell of backpressure ends leaves at 13 or 14
+cycles, against the interface's 11 to 12. The requirement's limit of 14
+holds. Seed 132, packet 0x526, traced cycle by cycle: the scheduler decided
+its slot with the debt at 0, the next packet charging 2 beats and the stall
+register set, which sums to 3 and opens the slot, while ``out_ready`` was
+also low at the two following edges, which no register could show yet. The
+packet entered one edge later with a real debt of 6 behind it and reached the
+egress three cycles late. The decision is registered into ``in_ready`` and
+sees the stall register a cycle late, so it cannot know whether the egress
+waits at the edge that grants the slot or at the edge that takes the first
+beat.
+
+An attempt at the cause was made in a copy and not taken. The egress
+registered ``out_ready`` alone, and while it was low at the last edge the
+scheduler opened a slot only at zero debt after a slot that started nothing.
+Seeds 1 to 3000 then passed, every bench run gave the same figures, and
+synthesis gave 75,498 cells. An independent review of the change found that
+it narrows the gap without closing it: a dip of ``out_ready`` that begins
+exactly at the edge that grants the slot or at the edge that takes the first
+beat is still unseen. With spells of 1 to 4 cycles drawn in place of the
+bench's 1 to 60, 118 of 1,604 ``random`` runs had a packet at 13 or 14
+cycles, and with one-edge dips every ``line_rate`` run had 7 to 23; none went
+over 14. Closing the gap would mean withholding slots at a debt of one, which
+costs the 125 to 128-byte line rate, or taking ``out_ready`` straight into
+the ``in_ready`` register across the die. The frozen RTL is therefore kept,
+and seeds 115 and 132 stay in ``make bench-misses`` as listed misses. A
+layout of the attempt also showed that the chain re-stitching had to follow
+links through inverter pairs, which the flow now does.
