@@ -277,6 +277,7 @@ module pws_tb;
   int ready_mode;        // 0 high, 1 random, 2 low, 3 spells
   int ready_percent;
   int spell_left;
+  int spell_max;
   bit valid_seen;
   bit sop_seen;
   bit eop_seen;
@@ -300,6 +301,8 @@ module pws_tb;
     ready_mode = 0;
     ready_percent = 70;
     spell_left = 0;
+    if (!$value$plusargs("spell_max=%d", spell_max))
+      spell_max = 60;
     valid_seen = 0;
     held = 0;
     receiving_active = 0;
@@ -337,7 +340,7 @@ module pws_tb;
         2: out_ready = 0;
         default: begin
           if (spell_left == 0) begin
-            spell_left = $urandom_range(60, 1);
+            spell_left = $urandom_range(spell_max, 1);
             out_ready = $urandom_range(99) < ready_percent;
           end
           spell_left--;
