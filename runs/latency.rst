@@ -79,3 +79,28 @@ the ``in_ready`` register across the die. The frozen RTL is therefore kept,
 and seeds 115 and 132 stay in ``make bench-misses`` as listed misses. A
 layout of the attempt also showed that the chain re-stitching had to follow
 links through inverter pairs, which the flow now does.
+
+Why the slot rule cannot close it
+---------------------------------
+
+The slot decision is registered into ``in_ready`` at the edge before the
+first beat transfers, and it reads the debt and the stall register of the
+cycle before that edge. A stall of the egress at that edge, or at the edge
+that takes the first beat, is therefore in neither. When the egress is fully
+used, each such stall is one beat of backlog in front of the new packet. The
+debt may be one beat at the slot, so the packet meets at most 1 + 2 beats of
+backlog and leaves at 11 + 3 = 14 cycles, which is the limit and also the
+worst figure that any seed or spell length has shown.
+
+To keep the interface's 12 cycles, the debt at the slot would have to be low
+enough to absorb both unseen stalls. A threshold of zero absorbs one of them,
+and the arithmetic in the specification (section Start-of-packet scheduler
+and egress debt) shows that it drops 125 to 128-byte packets to one every four
+cycles, 337.5 Mpps against the 344.8 Mpps of the line. Absorbing two would
+leave an egress beat unused behind every slot. The remaining ways lie outside
+the slot rule. ``out_ready`` could reach the ``in_ready`` register through
+logic across the die (about 350 um from the east edge to the west edge, a
+port-to-port path inside one cycle), or the egress could take a ready latency
+of two cycles, which changes the handshake that the interface document
+defines for the traffic manager. Neither is a change to the frozen RTL alone,
+so neither was made, and the runs stay listed misses.
