@@ -53,8 +53,9 @@ set_keep_hierarchy -all -across
 read_rtl -top pws_slice {*}$include_options {*}$sources
 link_design
 
-# The wrappers' clock gates stay as instantiated.
+# The wrappers' clock gates and clock muxes stay as instantiated.
 set_dont_touch [get_cells -hierarchical *u_icg*]
+set_dont_touch [get_cells -hierarchical *u_mux]
 
 read_sdc -read_dir /opt/signoff $constraints
 
