@@ -5,7 +5,8 @@ The plan of the slice was reviewed twice before design work began, each time
 independently of its authors and with only the specification's limits and
 the plan as input. Every finding comes with a concrete failing case.
 DR-01 to DR-20 come from the first review and DR-21 to DR-25 from the
-second, which was made after the first round of fixes. The fix column gives
+second, which was made after the first round of fixes. DR-26 was found by
+measurement after the RTL was written. The fix column gives
 the design as it now stands in the specification, so a later finding can
 change the fix of an earlier one.
 
@@ -248,3 +249,17 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
        leaves one cycle late at most.
      - sustained 125 to 128-byte packets, rate measured and latency checked
        (testbench run ``line_rate``: 0.3333 packets a cycle)
+   * - DR-26
+     - moderate
+     - One channel with 256-byte outgoing payloads, its ring refilled by
+       256-byte incoming payloads. Each payload's four row writes hold every
+       macro for four cycles, the engine's two-entry read queue fills, and
+       the walker loses two cycles at every fill (7.53 bytes a cycle).
+     - The read queue has four entries. A single payload's four-cycle block
+       and two payloads back to back (four writes, two free cycles, four
+       writes) cost the walker nothing. With three entries the pair cost it
+       two cycles (7.76 bytes a cycle). Three or more payloads back to back
+       are not covered.
+     - 128 and 256-byte outgoing payloads while refilled one incoming packet
+       at a time and in back-to-back pairs, 8.0 bytes a cycle over 400
+       engine packets (testbench run ``engine_rate``)

@@ -457,13 +457,23 @@ packet waits for its gap in the other. The gap takes about 11 cycles to
 come round and the packet then takes its beats to leave. The engine
 therefore keeps moving 8 bytes a cycle only while a fill takes at least that
 long. With smaller payloads it waits for a free staging area, and every
-one-beat packet needs a gap of its own. The testbench measures 8.0 bytes a
-cycle at 256-byte outgoing payloads while a filled ring drains. With the ring
-being refilled it measures 7.20 at 104 bytes, 5.57 at 64 bytes and 1.49 at 8
-bytes, and a probe outside the bench read 7.53 at 128 and 256 bytes, where
-the row writes delay the engine's reads. The design therefore misses the 8
-bytes a cycle of the requirements while its ring is refilled, and far below
-it at small payloads. This is an open item (run record Engine rate at small
+one-beat packet needs a gap of its own.
+
+Reads wait while row writes hold the macros. The row writes of a 256-byte
+incoming payload hold all four for four cycles, and those of two payloads
+that arrive back to back hold them for four cycles, leave two free and hold
+them for four more. The walker queues up to four reads, so that it can go on
+at 8 bytes a cycle through either. The testbench measures 8.0 bytes a cycle
+at 256-byte outgoing payloads while a filled ring drains, and 8.0 at 128 and
+256 bytes while the ring is refilled by 256-byte incoming payloads, one at a
+time or in back-to-back pairs (run ``engine_rate``, over 400 engine packets).
+Three or more payloads back to back still cost the walker cycles, because
+each payload's six cycles leave room for two reads where the walker needs
+three. With the ring refilled it measures 7.43 at 104 bytes, 5.57 at 64
+bytes and 1.49 at 8 bytes. The design therefore meets the 8 bytes a cycle of
+the requirements from 128-byte outgoing payloads, as long as no more than two
+incoming payloads arrive back to back, and misses it below, far below at
+small payloads. This is an open item (run record Engine rate at small
 outgoing payloads).
 
 A row write uses up to four macros and an engine read uses one, and every

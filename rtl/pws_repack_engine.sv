@@ -124,8 +124,15 @@ module pws_repack_engine
   logic [4:0]  walk_slots;
   logic [7:0]  walk_base_row;
 
-  operation_t  queue [2];
-  logic [1:0]  queue_count;
+  // Four entries, so that the walker keeps going while row writes hold every macro. One
+  // 256-byte incoming payload blocks reads for four cycles, and two back to back block them
+  // for four, leave two free and block four more. With two entries the walker lost two cycles
+  // at each payload, and with three it lost two at each pair.
+  localparam int QUEUE_DEPTH = 4;
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  operation_t            queue [QUEUE_DEPTH];
+  logic [COUNT_BITS-1:0] queue_count;
   operation_t  tag [3];
   logic [2:0]  tag_valid;
 
@@ -145,7 +152,7 @@ module pws_repack_engine
   operation_t  operation;
 
   assign walk_kill = cleared(walk_channel, clear_valid, config_channel_select);
-  assign emit = walk_active && !walk_skip && (queue_count != 2'd2) && !walk_kill;
+  assign emit = walk_active && !walk_skip && (queue_count != COUNT_BITS'(QUEUE_DEPTH)) && !walk_kill;
   assign units_left = walk_in_units - {1'b0, walk_offset};
   assign filler_now = walk_filler_slots[walk_slot];
   assign two = (filler_now || !walk_offset[0]) && (units_left >= 8'd2) && (walk_remaining >= 6'd2);
@@ -170,7 +177,7 @@ module pws_repack_engine
   assign operation.fill_end = fill_end;
 
   // fill start
-  logic [4:0]  landing_ends;
+  logic [QUEUE_DEPTH+2:0] landing_ends;
   logic        landing_any;
   logic        landing_two;
   logic        fill_area_full;
@@ -186,14 +193,14 @@ module pws_repack_engine
 
   // last operations of earlier fills that are still on their way to the fill area
   always_comb begin
-    landing_ends[0] = (queue_count != 2'd0) && queue[0].fill_end;
-    landing_ends[1] = (queue_count == 2'd2) && queue[1].fill_end;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      landing_ends[i] = (COUNT_BITS'(i) < queue_count) && queue[i].fill_end;
     for (int i = 0; i < 3; i++)
-      landing_ends[2 + i] = tag_valid[i] && tag[i].fill_end;
+      landing_ends[QUEUE_DEPTH + i] = tag_valid[i] && tag[i].fill_end;
     landing_any = landing_ends != '0;
     landing_two = 1'b0;
-    for (int i = 0; i < 5; i++) begin
-      for (int j = i + 1; j < 5; j++)
+    for (int i = 0; i < QUEUE_DEPTH + 3; i++) begin
+      for (int j = i + 1; j < QUEUE_DEPTH + 3; j++)
         landing_two = landing_two || (landing_ends[i] && landing_ends[j]);
     end
   end
@@ -276,34 +283,34 @@ module pws_repack_engine
 
   // operation queue; the head is the read request
   logic       pop;
-  operation_t queue_next [2];
-  logic [1:0] queue_count_next;
+  operation_t            queue_next [QUEUE_DEPTH];
+  logic [COUNT_BITS-1:0] queue_count_next;
 
-  assign pop = (queue_count != 2'd0) && (queue[0].filler || read_grant);
-  assign read_valid = (queue_count != 2'd0) && !queue[0].filler;
+  assign pop = (queue_count != '0) && (queue[0].filler || read_grant);
+  assign read_valid = (queue_count != '0) && !queue[0].filler;
   assign read_macro = queue[0].macro;
   assign read_row = queue[0].row;
 
   always_comb begin
-    operation_t kept [3];
-    logic [1:0] count;
-    kept[0] = queue[0];
-    kept[1] = queue[1];
-    kept[2] = operation;
-    count = 2'd0;
-    for (int i = 0; i < 2; i++) begin
-      if (2'(i) < queue_count && !(pop && i == 0) &&
+    operation_t            kept [QUEUE_DEPTH + 1];
+    logic [COUNT_BITS-1:0] count;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      kept[i] = queue[i];
+    kept[QUEUE_DEPTH] = operation;
+    count = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (COUNT_BITS'(i) < queue_count && !(pop && i == 0) &&
           !cleared(queue[i].channel, clear_valid, config_channel_select)) begin
         kept[count] = queue[i];
-        count = count + 2'd1;
+        count = count + 1'b1;
       end
     end
     if (emit) begin
       kept[count] = operation;
-      count = count + 2'd1;
+      count = count + 1'b1;
     end
-    queue_next[0] = kept[0];
-    queue_next[1] = kept[1];
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      queue_next[i] = kept[i];
     queue_count_next = count;
   end
 
@@ -315,8 +322,8 @@ module pws_repack_engine
   end
 
   always_ff @(posedge clk) begin
-    queue[0] <= queue_next[0];
-    queue[1] <= queue_next[1];
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      queue[i] <= queue_next[i];
   end
 
   // Ops follow the buffer read latency, then land in the fill area. A clear no longer
@@ -664,7 +671,7 @@ module pws_repack_engine
       config_rdata <= read_value;
   end
 
-  assign active = walk_active || (ch_ready != '0) || start_valid || count_valid || (queue_count != 2'd0) || (tag_valid != '0) ||
+  assign active = walk_active || (ch_ready != '0) || start_valid || count_valid || (queue_count != '0) || (tag_valid != '0) ||
                   release_valid || fill_area_full || send_valid;
 
 endmodule

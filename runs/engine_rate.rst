@@ -196,3 +196,155 @@ with a second one, so the miss is listed there. In the design's own list of
 runs, a thirteenth run fails sign-off's design check (twelve at most), and a
 failing run in that list stops the coverage and mutant checks, which need
 every run to pass before they judge anything.
+
+Engine rate while the ring is refilled
+--------------------------------------
+
+At 128 and 256-byte outgoing payloads an engine kept 8 bytes a cycle only
+while its ring drained. While the ring was refilled it lost two cycles at
+every incoming 256-byte payload, 256 bytes every 34 cycles (7.53 bytes a
+cycle). The ``engine_rate`` run now measures this. After the drain and wrap
+steps it sets channel 0 to 128-byte and channel 1 to 256-byte outgoing
+payloads on rings of 12 slots and keeps each refilled in two ways: one
+incoming packet whenever the ring has room for one, as ``engine_small`` does,
+and two back to back whenever it has room for two. The rate is taken at the
+egress over 400 engine packets after the first 32, and the run fails below
+8.0 in any of the four cases.
+
+A probe on the engine (a copy of the RTL and testbench in the build folder,
+not kept) shows the cause. The walker puts a 16-byte read into the engine's
+queue every other cycle. The four row writes of an incoming payload take
+every macro for four cycles (``row_write`` below), and reads wait behind
+them. With two entries the queue filled and the walker waited for two cycles,
+which it cannot make up, since it never goes faster than 8 bytes a cycle.
+
+::
+
+  cycle  row_write  queue  read_grant  emit
+  13920  0000       0      -           1
+  13921  1111       1      0           0    (skip)
+  13922  1111       1      0           1
+  13923  1111       2      0           0    (skip)
+  13924  1111       2      0           0    queue full
+  13925  0000       2      1           0    queue full, the pop counts next cycle
+  13926  0000       1      1           1
+  13927  0000       1      1           0    (skip)
+
+A third entry covered a single payload. Two incoming packets sent together
+reach the buffer as four row writes, two free cycles and four more. The probe
+counted this in the paired steps: every write burst is four cycles long, and
+115 of the 223 gaps between bursts at 128 bytes (223 of 439 at 256 bytes) are
+two cycles, the others between pairs. The two free cycles give the queue two
+pops against one new read, so it enters the second burst one entry fuller
+than the first, and with three entries the walker again waited two cycles
+at every pair (512 bytes in 66 cycles, 7.76 bytes a cycle):
+
+::
+
+  cycle  row_write  queue  read_grant  emit
+  45042  1111       1      0           0    (skip)
+  45043  1111       1      0           1
+  45044  1111       2      0           0    (skip)
+  45045  1111       2      0           1
+  45046  0000       3      1           0    (skip)
+  45047  0000       2      1           1
+  45048  1111       2      0           0    (skip)
+  45049  1111       2      0           1
+  45050  1111       3      0           0    (skip)
+  45051  1111       3      0           0    queue full
+  45052  0000       3      1           0    queue full, the pop counts next cycle
+  45053  0000       2      1           1
+
+The queue now has four entries (``QUEUE_DEPTH`` in ``pws_repack_engine``).
+In the same pair it reaches four in the walker's skip cycle after the second
+burst and never stops the walker, and the pairs come every 64 cycles. The
+walker still tests a registered count, so nothing new sits between the read
+grant and the walker, and the landing check that holds a new fill back looks
+at every entry. The probe counted no walker stall in the measured part of any
+of the four steps with four entries. The stalls it did count (7 to 9 a step)
+fall in the first ring fill, where nine incoming packets arrive back to back,
+inside the 32 packets that are not measured.
+
+=========================================== ========= ========= ========
+payload bytes a cycle, queue entries        two       three     four
+=========================================== ========= ========= ========
+256, drained (``engine_rate``)              8.0000    8.0000    8.0000
+128, refilled singly (``engine_rate``)      7.5294    8.0000    8.0000
+256, refilled singly (``engine_rate``)      7.5294    8.0000    8.0000
+128, refilled in pairs (``engine_rate``)              7.7576    8.0000
+256, refilled in pairs (``engine_rate``)              7.7576    8.0000
+104, refilled (``engine_small``)            7.2035    7.4286    7.4286
+64, refilled (``engine_small``)             5.5652    5.5652    5.5652
+8, refilled (``engine_small``)              1.4884    1.4884    1.4884
+=========================================== ========= ========= ========
+
+::
+
+  $ make bench BENCH_THREADS=3
+  test=engine_rate    pass  0.5 s  FIGURE engine_bytes_per_cycle 8.6250 FIGURE engine_payload_bytes_per_cycle 8.0000
+                                   FIGURE engine_128_refilled_payload_bytes_per_cycle 8.0000
+                                   FIGURE engine_256_refilled_payload_bytes_per_cycle 8.0000
+                                   FIGURE engine_128_paired_payload_bytes_per_cycle 8.0000
+                                   FIGURE engine_256_paired_payload_bytes_per_cycle 8.0000
+
+With three entries the same run fails:
+
+::
+
+  BENCH ERROR 27051.8 ns: an engine moved 7.7576 payload bytes per cycle at 128-byte payloads while refilled in pairs, expected 8
+  BENCH ERROR 37861.7 ns: an engine moved 7.7576 payload bytes per cycle at 256-byte payloads while refilled in pairs, expected 8
+
+At 104 bytes the refill no longer costs anything, and the walker's own limit
+of 13 units in 14 cycles remains. The fill start in the cycle of an odd last
+unit was not built. It would have to take the read position of the ending
+fill when the same channel starts again, and it would put the walker's
+arithmetic in front of ``start``.
+
+Every other run passes, ``make xcheck`` passes, and ``make bench-misses``
+fails as before with ``engine_small`` at 1.49 bytes a cycle and the random
+seeds 115, 132 and 7 (plain packets at 13 and 14 cycles). Synthesis gives
+76,744 cells, against 76,476 with three entries and 76,053 with two, from
+the same script. Against two entries that is 47 more registers and 62 um2
+more area (``u_repack`` 31,359 cells against 30,862).
+
+The worst slack by ideal clocks is -263 ps, against -107 ps with three
+entries and -158 ps with two, and the layout estimate meets the clock with
+0 ps to spare (3 ps with two entries). Its latest path now runs in engine 0
+from ``count_valid`` to ``ch_available``. We did not trace whether the wider
+landing check in front of ``start`` is on it. The layout of this RTL is in
+the record Layout of the second RTL release (runs 12 to 16).
+
+Three or more incoming payloads back to back are not covered. The six cycles
+of each payload (four writes, two free) leave room for two reads against the
+walker's three, so every payload of a run leaves the queue one entry fuller,
+and a run of n payloads needs about n + 2 entries. In a copy of the run with a
+third refill pattern of three packets sent together (not kept), four entries
+gave 7.8353 bytes a cycle at 256 bytes and 8.0025 at 128 bytes, where the
+short fills give the queue time to empty. The first fill of a ring, in which
+nine payloads arrive back to back, still costs the walker a few cycles.
+Only one channel of one engine was measured, with no other engine reading the
+buffer and no plain traffic, and only 256-byte incoming payloads.
+
+Bound at 8-byte payloads
+------------------------
+
+The miss at 8 bytes is not the engine's alone. The scheduler charges every
+packet its beats at its start, because the lookup finds a segment's mode only
+in S7, and a plain packet's latency rests on that charge. An incoming TDM
+packet is therefore charged egress beats that it never uses. An 8-byte
+outgoing payload makes a one-beat packet, so every 8 bytes out cost one beat
+of egress debt, and every 64 bytes in cost at least one more. However the
+engine is built, its rate at 8 bytes is then at most 8 x 8/9 = 7.11 bytes a
+cycle with the largest incoming packets, and 8 x 32/37 = 6.92 with the run's
+256-byte incoming payloads (five beats charged for every 32 packets out). The
+attempt's 6.53 over 960 packets lies just under the second figure, with a
+marker's extra beat and the slot phase on top.
+
+Reaching 8 bytes a cycle at this size would need the charge of a packet to be
+returned once S7 finds it repacketized, and an engine to send in the egress
+cycles so freed while the FIFO exit passes that packet's beats to the buffer.
+That changes the scheduler, the exit of the packet FIFO and the egress
+together, on top of batching and a third staging area, and it was not
+attempted. Note also that 8 bytes a cycle at this size is one packet a cycle,
+twice the rate of the start slots and more than the 595 Mpps that a 400G line
+carries.

@@ -1725,6 +1725,9 @@ module pws_tb;
   // engine rate, and the full sequence space on TDM segments
 
   task automatic test_engine_rate();
+    int refilled_units[2] = '{16, 32};
+    string pattern;
+    string refill;
     longint round_start;
     longint starts[$];
     real rate;
@@ -1777,6 +1780,27 @@ module pws_tb;
       host_check(ADDR_CHANNELS + 20'(32 * c + 'h18));
     host_check(ADDR_CHANNELS + 20'(256 * last + 32 * 7 + 'h14));
     host_check(ADDR_CHANNELS + 20'(256 * last + 32 * 7 + 'h18));
+
+    // Rows 64 to 159 are free after the steps above. The rate is taken over 400 engine packets
+    // after 32, long enough that the refill's row writes have hit every phase of the fill.
+    // In pairs, the two incoming packets go back to back, so their row writes take four
+    // cycles, leave two free and take four more.
+    step("one channel kept refilled, singly and in pairs, 128 and 256-byte outgoing payloads");
+    setup_channel(0, 0, 32, 16, 64, 12, 1, 1, 16'($urandom()));
+    setup_channel(0, 1, 32, 32, 112, 12, 1, 1, 16'($urandom()));
+    for (int burst = 1; burst <= 2; burst++) begin
+      pattern = burst == 1 ? "refilled" : "paired";
+      refill = burst == 1 ? "refilled" : "refilled in pairs";
+      foreach (refilled_units[i]) begin
+        engine_payload_rate(10 + i, refilled_units[i], rate, 32, 400, burst);
+        print_figure($sformatf("engine_%0d_%s_payload_bytes_per_cycle", 8 * refilled_units[i], pattern), rate);
+        if (rate < 8.0)
+          fail($sformatf("an engine moved %0.4f payload bytes per cycle at %0d-byte payloads while %s, expected 8",
+                         rate, 8 * refilled_units[i], refill));
+      end
+    end
+    for (int c = 0; c < 2; c++)
+      host_check(ADDR_CHANNELS + 20'(32 * c + 'h18));
   endtask
 
   // ------------------------------------------------------------------
@@ -1785,8 +1809,11 @@ module pws_tb;
   // One channel of engine 0 is kept full from 256-byte incoming payloads, and its outgoing
   // payload rate is taken over the engine packets after the first few. The incoming packets
   // are paced by what has left, so that the ring never refuses one: the model frees a slot
-  // as soon as it has built from it, the slice only once the engine has read it.
-  task automatic engine_payload_rate(int id, int out_units, output real rate);
+  // as soon as it has built from it, the slice only once the engine has read it. With a burst
+  // of more than one, that many incoming packets are queued together once the ring has room
+  // for all of them.
+  task automatic engine_payload_rate(int id, int out_units, output real rate, input int settle = 16,
+                                     input int measured = 160, input int burst = 1);
     pws_channel channel;
     int out_bytes;
     int in_bytes;
@@ -1795,8 +1822,6 @@ module pws_tb;
     longint base;
     longint start;
     longint starts[$];
-    localparam int SETTLE = 16;
-    localparam int MEASURED = 160;
 
     out_bytes = 8 * out_units;
     channel = model.channels[stimulus.segments[id].engine][stimulus.segments[id].channel];
@@ -1805,10 +1830,11 @@ module pws_tb;
     base = engine_payload_bytes;
     start = core_cycle;
     sent = 0;
-    while ((engine_payload_bytes - base) / out_bytes < SETTLE + MEASURED + 1) begin
-      if (send_queue.size() == 0 && sent - int'(engine_payload_bytes - base) + in_bytes <= limit) begin
-        send(stimulus.tdm_packet(id), 0);
-        sent += in_bytes;
+    while ((engine_payload_bytes - base) / out_bytes < settle + measured + 1) begin
+      if (send_queue.size() == 0 && sent - int'(engine_payload_bytes - base) + burst * in_bytes <= limit) begin
+        for (int k = 0; k < burst; k++)
+          send(stimulus.tdm_packet(id), 0);
+        sent += burst * in_bytes;
       end
       @(posedge core_clk);
       if (core_cycle - start > 40000) begin
@@ -1818,7 +1844,7 @@ module pws_tb;
       end
     end
     engine_starts(start, starts);
-    rate = out_bytes * start_rate(starts, SETTLE, SETTLE + MEASURED);
+    rate = out_bytes * start_rate(starts, settle, settle + measured);
     drain();
   endtask
 
