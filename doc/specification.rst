@@ -577,7 +577,11 @@ Clocks and clock gating
      - every scan flop, in shift only
 
 Each functional clock first passes a scan clock mux (``pws_clock_mux``),
-where ``scan_mode`` selects ``scan_clk``. On ``core_clk`` a root clock gate
+where ``scan_mode`` selects ``scan_clk``. The mux is one AND-OR cell of the
+kit, instantiated in the wrapper. Synthesis had made it an OR-AND cell with
+three devices in series, 47 ps at SS, out of the 70 ps that the insertion
+budget gives the mux and the root gate together. The select is static in each mode, so the mux
+needs no term against glitches. On ``core_clk`` a root clock gate
 then feeds each group: ingress, lookup, context, packet FIFO, egress, table
 port, buffer controller, and each engine, which makes ``7 + REPACK_ENGINES``
 root gates. Below the root gates only the FIFO rows and the engine staging

@@ -59,8 +59,8 @@ foreach gate $root_gates {
     incr row
 }
 
-# The synthesized mux (an AO/OA cell) and every clock gate go to LVT, which the tree's budget
-# for the mux and root gate needs.
+# The mux (an AND-OR cell) and every clock gate go to LVT, which the tree's budget for the mux
+# and root gate needs.
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {$inst eq $mux || [string match ICGx* $name]} {
@@ -154,7 +154,8 @@ estimate_parasitics -placement
 # The register trees behind every root gate and behind the ungated buffer start with the same
 # delay cell, placed at the tree's first buffer so that it drives no long wire. The macro
 # branches tap the gates ahead of it, so the macros run early by that much plus what their
-# shorter branches save. A second cell would take insertion delay past its limit.
+# shorter branches save. A second cell would take insertion delay past its limit, and the cell
+# is SLVT because an RVT one (30 ps) left a tree 3 ps over it (run 12).
 proc delay_branch {net masters} {
     set block [ord::get_db_block]
     set driver [$net getFirstOutput]
@@ -180,7 +181,7 @@ proc delay_branch {net masters} {
     return $input
 }
 foreach net [concat [lmap gate $root_gates { [$gate findITerm GCLK] getNet }] [list [[$free_buffer findITerm Y] getNet]]] {
-    delay_branch $net BUFx2_ASAP7_75t_R
+    delay_branch $net BUFx2_ASAP7_75t_SL
 }
 estimate_parasitics -placement
 

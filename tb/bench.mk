@@ -10,7 +10,7 @@ BENCH_JSON = python3 -c 'import json, sys; d = json.load(open("design.json")); p
 BENCH_RTL ?= $(shell $(BENCH_JSON) '" ".join(d["files"])' 2>/dev/null || echo rtl/pws_pkg.sv $(filter-out rtl/pws_pkg.sv,$(wildcard rtl/*.sv)))
 BENCH_TB ?= $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])' 2>/dev/null || echo tb/pws_reference.sv tb/pws_tb.sv)
 BENCH_PERIOD ?= $(shell $(BENCH_JSON) 'd["clocks"][0]["period_ns"]' 2>/dev/null || echo 0.7407)
-BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv
+BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv
 
 .PHONY: bench bench-build bench-misses xcheck xcheck-noreset
 
