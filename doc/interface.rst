@@ -351,6 +351,14 @@ outgoing packet while one more arrives, ``slots`` must be at least
 ``ceil(out_payload/in_payload) + 1``. For example, 32-byte incoming and
 256-byte outgoing payloads need 9 slots of one row.
 
+That minimum holds for a channel whose engine starts its fill at once. An
+engine starts fills in turn among its channels that hold a whole outgoing
+packet, so a channel can wait for up to seven other fills of
+``out_payload/8`` cycles each, and its ring needs one more slot for each
+incoming payload that can arrive while it waits. For example, beside seven
+channels of 256-byte outgoing payloads the wait is up to 7 x 32 = 224
+cycles.
+
 Admission of an incoming packet with sequence number ``s`` to a channel:
 
 1. The packet's payload must be exactly ``in_payload`` bytes, or empty with L
@@ -489,6 +497,10 @@ Engine channels
 Channel ``c`` of engine ``e`` lies at 0x02000 + 0x100 * ``e`` + 0x20 * ``c``.
 An engine at or above ``REPACK_ENGINES`` is unmapped. Configure a channel
 while it is disabled. Enabling a channel starts it empty and unsynchronized.
+The write of ``CH_CTRL`` that disables a channel, and the one that enables
+it, discard the payloads and filler in its ring, its L and R and its next
+incoming number. Its ``tx_next``, the counters and the segment's own state
+are kept.
 
 .. list-table::
    :header-rows: 1

@@ -425,7 +425,11 @@ channel at least ``ceil(out_payload/in_payload) + 1`` slots, enough to build
 one outgoing packet while one more incoming packet arrives. A conversion from
 32-byte to 256-byte payloads, for example, needs 9 slots of one row. With at
 most 16 slots a channel can convert up to 15 incoming payloads into one
-outgoing packet.
+outgoing packet. That minimum assumes the engine starts the channel's fill at
+once. The engine starts fills in turn, so a channel may wait for up to seven
+other fills, and it needs a slot more for every payload that can arrive in
+that wait. In the testbench, a channel of 32-byte to 256-byte payloads beside
+seven others that fill in the same round held up to 12 payloads.
 
 Admission works per channel. The channel tracks the next incoming sequence
 number in the segment's own space. A packet is admitted when its payload has

@@ -110,6 +110,14 @@ module pws_tdm_buffer
   logic [CHANNELS-1:0][4:0]  ring_used;
   logic [CHANNELS-1:0][3:0]  ring_write_slot;
 
+  // slots that the engines hand back in this cycle
+  logic [CHANNELS-1:0]       ring_freed;
+
+  always_comb begin
+    for (int i = 0; i < CHANNELS; i++)
+      ring_freed[i] = release_valid[i / 8] && (release_channel[i / 8] == 3'(i % 8)) && (ring_used[i] != '0);
+  end
+
   // incoming beats
   logic       sop_take;
   logic       packet_take;
@@ -259,6 +267,7 @@ module pws_tdm_buffer
   logic        p1_sync;
   logic [15:0] p1_next;
   logic [4:0]  p1_used;
+  logic        p1_freed;
 
   logic        sample_enable;
   logic [7:0]  sample_in_units;
@@ -267,6 +276,7 @@ module pws_tdm_buffer
   logic        sample_sync;
   logic [15:0] sample_next;
   logic [4:0]  sample_used;
+  logic        sample_freed;
 
   always_comb begin
     sample_enable = 1'b0;
@@ -276,6 +286,7 @@ module pws_tdm_buffer
     sample_sync = 1'b0;
     sample_next = '0;
     sample_used = '0;
+    sample_freed = 1'b0;
     for (int i = 0; i < CHANNELS; i++) begin
       if (sop_index == 6'(i)) begin
         sample_enable = channel_enable[i];
@@ -285,6 +296,7 @@ module pws_tdm_buffer
         sample_sync = ring_sync[i];
         sample_next = ring_next[i];
         sample_used = ring_used[i];
+        sample_freed = ring_freed[i];
       end
     end
   end
@@ -315,6 +327,7 @@ module pws_tdm_buffer
       p1_sync <= sample_sync;
       p1_next <= sample_next;
       p1_used <= sample_used;
+      p1_freed <= sample_freed;
     end
   end
 
@@ -333,6 +346,7 @@ module pws_tdm_buffer
   logic [7:0]  p2_base_row;
   logic        p2_sync;
   logic [4:0]  p2_free;
+  logic        p2_late_freed;
   logic        p2_ahead_same;
   distance_t   p2_from_state;
   distance_t   p2_from_ahead;
@@ -352,6 +366,7 @@ module pws_tdm_buffer
   distance_t   from_sampled;
   distance_t   from_decided;
   logic [4:0]  sampled_free;
+  logic        late_freed;
   logic        size_ok;
 
   assign decided_same = p3_valid && (p3_admit || p3_resync_drop) && p1_same_as_ahead;
@@ -360,6 +375,18 @@ module pws_tdm_buffer
   assign from_sampled = distance_of(p1_next, p1_seq, p1_full, p1_slots);
   assign from_decided = distance_of(p3_next, p1_seq, p1_full, p1_slots);
   assign forward_free = decided_same ? p3_free : sampled_free;
+
+  // The free count comes from a sample or from the packet ahead, and neither sees a slot
+  // handed back while this packet is taken or in stage 1. Those slots are added here, or a
+  // run of packets on one channel never sees the engine's releases and drops with room left.
+  always_comb begin
+    late_freed = 1'b0;
+    for (int i = 0; i < CHANNELS; i++) begin
+      if (p1_index == 6'(i))
+        late_freed = ring_freed[i];
+    end
+  end
+
   assign size_ok = (p1_bytes == {3'b000, p1_in_units, 3'b000}) || ((p1_bytes == '0) && p1_l);
 
   always_ff @(posedge clk) begin
@@ -384,7 +411,8 @@ module pws_tdm_buffer
       p2_slots <= p1_slots;
       p2_base_row <= p1_base_row;
       p2_sync <= forward_sync;
-      p2_free <= forward_free;
+      p2_free <= forward_free + 5'(p1_freed) + 5'(late_freed);
+      p2_late_freed <= late_freed;
       p2_ahead_same <= p2_valid && (p2_index == p1_index);
       p2_from_state <= decided_same ? from_decided : from_sampled;
       p2_from_ahead <= distance_of(p2_seq, p1_seq, p1_full, p1_slots);
@@ -410,7 +438,7 @@ module pws_tdm_buffer
   assign ahead_resync = p2_ahead_same && p3_resync_drop;
   assign distance = ahead_admit ? p2_from_ahead_next : (ahead_resync ? p2_from_ahead : p2_from_state);
   assign decide_sync = (ahead_admit || ahead_resync) ? 1'b1 : p2_sync;
-  assign decide_free = ahead_admit ? p3_free : p2_free;
+  assign decide_free = ahead_admit ? p3_free + 5'(p2_late_freed) : p2_free;
   assign decide_kill = p2_killed || clear_hit(p2_index, clear_valid, clear_index);
   assign decide_resync = !decide_sync || (!distance.late && distance.beyond);
   assign decide_gap = decide_resync ? 5'd0 : distance.low;

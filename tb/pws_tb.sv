@@ -278,6 +278,7 @@ module pws_tb;
   int ready_percent;
   int spell_left;
   int spell_max;
+  int dip_percent;
   bit valid_seen;
   bit sop_seen;
   bit eop_seen;
@@ -303,6 +304,8 @@ module pws_tb;
     spell_left = 0;
     if (!$value$plusargs("spell_max=%d", spell_max))
       spell_max = 60;
+    if (!$value$plusargs("dip_percent=%d", dip_percent))
+      dip_percent = 0;
     valid_seen = 0;
     held = 0;
     receiving_active = 0;
@@ -334,8 +337,19 @@ module pws_tb;
       end
 
       #(core_skew);
+      // +dip_percent=N turns the steady high into spells of up to spell_max cycles, N percent of them low
       case (ready_mode)
-        0: out_ready = 1;
+        0: begin
+          if (dip_percent == 0)
+            out_ready = 1;
+          else begin
+            if (spell_left == 0) begin
+              spell_left = $urandom_range(spell_max, 1);
+              out_ready = $urandom_range(99) >= dip_percent;
+            end
+            spell_left--;
+          end
+        end
         1: out_ready = $urandom_range(99) < ready_percent;
         2: out_ready = 0;
         default: begin
@@ -439,10 +453,10 @@ module pws_tb;
     return 1;
   endfunction
 
-  function automatic void report_difference(string what, pws_packet expected, pws_packet seen);
+  function automatic void report_difference(string what, pws_packet expected, pws_packet seen, bit stamp_masked = 0);
     fail($sformatf("%s differs\n    expected %s\n    seen     %s", what, packet_text(expected), packet_text(seen)));
     for (int i = 0; i < expected.data.size() && i < seen.data.size(); i++)
-      if (expected.data[i] != seen.data[i]) begin
+      if (!(stamp_masked && i >= 12 && i < 16) && expected.data[i] != seen.data[i]) begin
         $display("    first differing byte %0d: expected %02h, seen %02h", i, expected.data[i], seen.data[i]);
         break;
       end
@@ -577,7 +591,8 @@ module pws_tb;
       expected = channel.built.pop_front();
       seen = seen_engine[index].pop_front();
       if (!same_packet(expected, seen, channel.rtp_out))
-        report_difference($sformatf("engine packet of engine %0d channel %0d", index / 8, index % 8), expected, seen);
+        report_difference($sformatf("engine packet of engine %0d channel %0d", index / 8, index % 8), expected, seen,
+                          channel.rtp_out);
       engine_payload_bytes += channel.out_payload();
       if (channel.rtp_out && seen.data.size() >= 16) begin
         stamp = {seen.data[12], seen.data[13], seen.data[14], seen.data[15]};
@@ -1122,11 +1137,13 @@ module pws_tb;
     model.host_reset();
     mask_lo_now = 32'hffffffff;
     mask_hi_now = 7'h7f;
-    ts_rate_tb = 0;
     repeat (cycles)
       @(posedge hclk);
     #(hclk_skew);
     hresetn = 1;
+    // The counter keeps the old rate until the host port sends 0 after its reset, as it does
+    // after a TS_RATE write, so our count stops here rather than when the reset starts.
+    ts_rate_tb = 0;
   endtask
 
   task automatic ts_reset(int cycles);
@@ -2025,6 +2042,8 @@ module pws_tb;
     int channels;
     int engine;
     int channel;
+    int base_row;
+    int slots;
     start_run();
     setup_channel(0, 0, 4, 32, 0, 9, 1, 1);
     add_segment(1, 60, 2'd2, 0, 1, 1, 0, 1, 0, 0);
@@ -2047,7 +2066,26 @@ module pws_tb;
       send(stimulus.tdm_packet(1), 12);
     drain();
 
+    step("channel 0 reconfigured to 64 and 128-byte payloads in 16 slots and back, with traffic after each");
+    setup_channel(0, 0, 8, 16, 0, 16, 1, 1);
+    for (int k = 0; k < 20; k++)
+      send(stimulus.tdm_packet(1), 12);
+    drain();
+    host_check(ADDR_CHANNELS + 'h18);
+    host_check(ADDR_CHANNELS + 'h14);
+    setup_channel(0, 0, 4, 32, 0, 9, 1, 1);
+    for (int k = 0; k < 16; k++)
+      send(stimulus.tdm_packet(1), 12);
+    drain();
+    host_check(ADDR_CHANNELS + 'h18);
+    host_check(ADDR_CHANNELS + 'h14);
+
+    // Channel 0 shares engine 0 with channels that all fill in the same round, so its own fill
+    // can wait behind seven others while more of its payloads arrive. Nine slots leave room for
+    // one arrival, and its ring has been seen to hold 12 payloads, so it restarts here empty in
+    // 16 slots. Starting empty also keeps the step apart from what earlier steps left in its ring.
     step("as many channels as the engines have, up to 18, over most of the buffer");
+    setup_channel(0, 0, 4, 32, 0, 16, 1, 1);
     channels = engines * 8 - 1;
     if (channels > 18)
       channels = 18;
@@ -2055,7 +2093,7 @@ module pws_tb;
     for (int k = 0; k < channels; k++) begin
       engine = (k + 1) / 8;
       channel = (k + 1) % 8;
-      setup_channel(engine, channel, 2, 16, 9 + 13 * k, 13, $urandom_range(1), 1);
+      setup_channel(engine, channel, 2, 16, 16 + 13 * k, 13, $urandom_range(1), 1);
       add_segment(100 + k, 100 + k, 2'd2, 1, 1, 1, 0, 1, engine, channel);
     end
     for (int round = 0; round < 20; round++)
@@ -2067,6 +2105,18 @@ module pws_tb;
     drain();
     for (int k = 0; k < channels; k++)
       host_check(ADDR_CHANNELS + 20'(256 * ((k + 1) / 8) + 32 * ((k + 1) % 8) + 'h18));
+
+    // Packets of one channel every second cycle, two more than the ring has slots. The engine
+    // hands back two or three slots meanwhile, so every packet fits only if each admission
+    // counts the slots freed since the packet ahead of it was decided.
+    step("a back-to-back run on one channel while its engine frees slots");
+    base_row = 16 + 13 * channels;
+    slots = 256 - base_row < 16 ? 256 - base_row : 16;
+    setup_channel(0, 0, 8, 16, base_row, slots, 1, 1);
+    for (int k = 0; k < slots + 2; k++)
+      send(stimulus.tdm_packet(1), 0);
+    drain();
+    host_check(ADDR_CHANNELS + 'h18);
   endtask
 
   // ------------------------------------------------------------------

@@ -1,0 +1,110 @@
+Layout of the corrected RTL
+===========================
+
+Three RTL changes came after run 11. The engine's read queue grew from two
+entries to four (record Engine rate at small outgoing payloads), the TDM
+buffer's admission counts the slots that an engine hands back while a packet
+is being decided (record Buffer admission on a run of one channel's
+packets), and the scan clock muxes became one kit cell each. The flow is
+otherwise the one of run 11, and each run below starts from synthesis.
+
+Run 12 routed the four-entry queue's first form (three entries) with the
+flow of run 11. Everything closed except insertion delay, which came out
+3 ps over its limit:
+
+::
+
+  TARGET core_clk_insertion 383.32 ps (at most 380) MISSED
+  latest u_packet_fifo.g_row[9].beat[193]$_DFF_P_/CLK, 415.8 ps with the late derate
+
+The tree had not grown in one place. Sampled by root gate, every group's
+mean arrival at SS was 8 to 15 ps later than in run 11. The FIFO row that
+ends latest had picked up a leaf buffer of fanout one in front of its row
+gate and a fourth level below it, and the tree builder balances every other
+branch to its deepest one. Run 11 had left 9 ps of margin against this kind
+of change, so the fix went to the common part of every path instead:
+
+======================================= ========= ================================
+stage of the path at SS                 run 12    fix
+======================================= ========= ================================
+clock port buffer                       16 ps     kept (sign-off wants it)
+scan clock mux, synthesized OR-AND      47 ps     one AND-OR cell (``AO22x2``)
+root buffer                             27 ps     kept
+root gate                               18 ps     kept
+delay cell of every register tree       26-31 ps  SLVT instead of RVT
+======================================= ========= ================================
+
+Stacking the 16 FIFO row gates at the middle of their registers was tried
+first (run 13). Every row's 569 registers spread over the same 210 by
+150 um, so the stack gave every row the deepest tree, and insertion went to
+402 ps. It was dropped. The SLVT delay cell alone (run 14) gave 370 ps, and
+with the mux cell (run 15) 345 ps. The macros tap their group's gate ahead of
+the delay cell, so their offsets fell by the same few ps (label ways 23 to
+41 ps against 35 to 52), which their read paths can spare.
+
+Run 15 missed setup by 0.3 ps on one path, from ``in_valid`` through the OR
+tree of the egress busy term to ``busy_egress_q``, which stands on the
+ungated root beside the clock pin and is clocked about 60 ps before the
+registers that the port budget refers to. The ECO resized two cells and left
+it. Run 16 added the buffer admission fix and routed with 10.5 ps of setup
+at SS, that path included, so the path was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 10 10 10 16
+
+   * - run
+     - change
+     - setup SS
+     - hold FF
+     - insertion
+     - skew SS
+     - hold buffers
+   * - 11
+     - frozen RTL (reference)
+     - +9.3
+     - +5.5
+     - 371.1
+     - 36.6
+     - 1.75%
+   * - 12
+     - three-entry read queue
+     - +21.6
+     - +3.4
+     - 383.3
+     - 46.0
+     - 1.50%
+   * - 13
+     - as 12, FIFO row gates stacked
+     - +5.8
+     - +2.0
+     - 402.2
+     - 50.4
+     - not kept
+   * - 14
+     - as 12, SLVT delay cell
+     - +2.6
+     - +3.4
+     - 370.4
+     - 39.3
+     - 1.08%
+   * - 15
+     - four-entry queue, AND-OR mux, SLVT delay cell
+     - -0.3
+     - +2.0
+     - 344.6
+     - 42.2
+     - 1.33%
+   * - 16
+     - as 15, buffer admission fix
+     - +10.5
+     - +0.5
+     - 342.4
+     - 43.0
+     - 1.20%
+
+The figures are the flow's own, from its final report on the routed and
+extracted layout, in ps. Every run routed with no overflow and no router
+marker. On run 16 every target script met its limit (skew 43.0 ps,
+insertion 342.4 ps, offsets up to 57.5 ps, Gray bus 92.2 and 46.7 ps, hold
+buffers 1.20%, SLVT 1.78%, idle power 3.96%).
