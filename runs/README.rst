@@ -131,11 +131,67 @@ cause, the fix and the figures before and after.
      - 0
      - 16,950
      - 92,480
+   * - 12
+     - frozen RTL with a three-entry engine read queue, flow of run 11
+     - routed
+     - +21.6
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 16,941
+     - 92,345
+   * - 13
+     - as run 12, FIFO row gates stacked at the middle of their registers
+     - routed
+     - +5.8
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - 14
+     - as run 12, SLVT delay cell at the head of every register tree
+     - routed
+     - +2.6
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 16,884
+     - not kept
+   * - 15
+     - four-entry read queue, AND-OR clock mux, SLVT delay cell
+     - routed
+     - -0.3
+     - -0.3
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 16,770
+     - not kept
+   * - 16
+     - commit 7a07d66 (as run 15, buffer admission fix)
+     - routed
+     - +10.5
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0
+     - 16,771
+     - 90,523
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
 core of 350.4 by 250.3 um from 63.0% starting utilization at 1.4:1. Line
 and branch coverage are 99.4% and 97.6%, so coverage runs in CI from here.
+
+After the freeze the RTL changed three times, each for a failing test or a
+report: the engine's read queue (a refilled engine moved 7.53 bytes a cycle),
+the TDM buffer's admission (a packet dropped with room left) and the scan
+clock muxes (insertion delay 3 ps over its limit in run 12). Run 16 routes
+that RTL, 76,616 synthesized cells.
 
 Records
 -------
@@ -147,3 +203,5 @@ Records
 * `Closure of the routed layout <closure.rst>`_ (runs 8 to 11)
 * `Engine rate at small outgoing payloads <engine_rate.rst>`_
 * `Proofs on surviving mutants <mutants.rst>`_
+* `Buffer admission on a run of one channel's packets <buffer_admission.rst>`_
+* `Layout of the corrected RTL <corrected_rtl.rst>`_ (runs 12 to 16)
