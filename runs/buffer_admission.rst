@@ -75,8 +75,13 @@ run into spells with that share low. In the sweeps after the fix, the only
 failures left were the listed latency misses after backpressure. The
 ``engine_rate``, ``mixed``, ``random`` and ``filler`` runs, 200 seeds each with
 dips, showed no engine packet difference. Under dips, ``engine_rate`` fails
-its own rate check, with more than 8 bytes a cycle over its window. That was
-not traced.
+its own rate check, with more than 8 bytes a cycle over its window. The run
+times an engine packet by the cycle in which the egress takes its first beat,
+and a dip that holds the first packet of a window shortens the window (seed
+9: fills every 32 cycles, a span of 189 cycles for 192, 8.13 bytes a cycle).
+Timed by fill end or by the cycle a packet is first offered, every window
+reads 8.0000. Without dips each packet leaves a fixed 12 cycles after its
+fill ends, so the bench's check is sound as the bench runs it.
 
 Not checked: the new step ran with the one-engine build only.
 

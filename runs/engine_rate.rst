@@ -325,6 +325,16 @@ nine payloads arrive back to back, still costs the walker a few cycles.
 Only one channel of one engine was measured, with no other engine reading the
 buffer and no plain traffic, and only 256-byte incoming payloads.
 
+The pairs meet 8 bytes a cycle at the phase that the bench's run gives them,
+not at every phase. With dips of ``out_ready`` (``+dip_percent=20
++spell_max=2``), the testbench's refill pacing moves the pairs' row writes
+against the 128-byte fills, and the engine itself then falls short by 0.1 to
+0.2% (7.985 to 7.9925 on seeds 6, 9 and 21, timed at fill end as well as at
+the egress). In the measured window of seed 9 the walker stood idle for 8
+cycles, with the fill area empty and the landing check holding the next fill
+back while the reads of the last one were still landing. This was found with
+a probe that is not kept, and it is an open item.
+
 Bound at 8-byte payloads
 ------------------------
 
