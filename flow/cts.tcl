@@ -68,6 +68,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Synthesis gives the three muxes one inverter of scan_mode for their select, and it crosses the
+# die. The select is constant in both modes, so repair never sees its slew, which was 380 ps on
+# an INVx1 against Liberty's 320 (run 16). An INVx8 drives it at about 115 ps.
+set select_drivers {}
+foreach clock_mux [concat [list $mux] [dict values $clock_muxes]] {
+    set driver [[[$clock_mux findITerm A2] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match INVx* [[[$driver getInst] getMaster] getName]]} {
+        error "cts: the select of [$clock_mux getName] does not come from an inverter"
+    }
+    if {[lsearch -exact $select_drivers [$driver getInst]] < 0} { lappend select_drivers [$driver getInst] }
+}
+foreach inverter $select_drivers {
+    regsub {^INVx[0-9p]+_} [[$inverter getMaster] getName] INVx8_ strong
+    $inverter swapMaster [$db findMaster $strong]
+    puts "cts: select inverter [$inverter getName] now $strong"
+}
+
 # A strong SLVT buffer drives the root gates, and the ungated registers hang behind a second one,
 # so that the mux sees one load and the gates sit first on the tree.
 proc add_clock_buffer {name master input loads x y} {

@@ -181,6 +181,16 @@ cause, the fix and the figures before and after.
      - 0
      - 16,771
      - 90,523
+   * - 17
+     - as run 16, strong select inverter for the clock muxes
+     - routed
+     - +6.8
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 16,780
+     - 90,539
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -204,4 +214,4 @@ Records
 * `Engine rate at small outgoing payloads <engine_rate.rst>`_
 * `Proofs on surviving mutants <mutants.rst>`_
 * `Buffer admission on a run of one channel's packets <buffer_admission.rst>`_
-* `Layout of the corrected RTL <corrected_rtl.rst>`_ (runs 12 to 16)
+* `Layout of the corrected RTL <corrected_rtl.rst>`_ (runs 12 to 17)

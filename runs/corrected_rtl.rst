@@ -103,8 +103,34 @@ at SS, that path included, so the path was not changed.
      - 43.0
      - 1.20%
 
+   * - 17
+     - as 16, strong select inverter for the clock muxes
+     - +6.8
+     - +3.0
+     - 338.9
+     - 38.3
+     - 1.24%
+
 The figures are the flow's own, from its final report on the routed and
 extracted layout, in ps. Every run routed with no overflow and no router
 marker. On run 16 every target script met its limit (skew 43.0 ps,
 insertion 342.4 ps, offsets up to 57.5 ps, Gray bus 92.2 and 46.7 ps, hold
 buffers 1.20%, SLVT 1.78%, idle power 3.96%).
+
+A whole sign-off run of run 16 (``make signoff SIGNOFF_FLAGS=--record`` from
+a clean checkout of commit 7a07d66) failed its electrical check on four pins:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 577 s
+        fail slew/func/SS: 4 pins over; worst u_clocking.u_mux_ts.u_mux/A2 0.3803 ns (at most 0.32), u_clocking.u_mux_host.u_mux/A2 0.3801 ns (at most 0.32)
+
+Synthesis shares one inverter of ``scan_mode`` between the three muxes' A2
+pins, and with the mux cell it was an INVx1 whose net crosses the die from
+the ``core_clk`` pin to the ``hclk`` and ``ts_clk`` muxes. The select is
+constant in both modes, so timing repair never sees the net. The tree stage
+now gives that inverter the INVx8 of its threshold voltage. On the routed
+extraction of run 16, swapping the cell alone read 142 ps with an INVx4 and
+113 ps with an INVx8, and run 17, routed with it, reads 111 ps on the A2 pins
+(``report`` of the pins' slew with the case analysis on ``scan_mode``
+removed).
