@@ -171,8 +171,8 @@ estimate_parasitics -placement
 # The register trees behind every root gate and behind the ungated buffer start with the same
 # delay cell, placed at the tree's first buffer so that it drives no long wire. The macro
 # branches tap the gates ahead of it, so the macros run early by that much plus what their
-# shorter branches save. A second cell would take insertion delay past its limit, and the cell
-# is SLVT because an RVT one (30 ps) left a tree 3 ps over it (run 12).
+# shorter branches save. A second cell would take insertion delay past its limit. An SLVT cell
+# took 13 ps off insertion but left label way 1 clocked after the registers (run 17).
 proc delay_branch {net masters} {
     set block [ord::get_db_block]
     set driver [$net getFirstOutput]
@@ -198,7 +198,7 @@ proc delay_branch {net masters} {
     return $input
 }
 foreach net [concat [lmap gate $root_gates { [$gate findITerm GCLK] getNet }] [list [[$free_buffer findITerm Y] getNet]]] {
-    delay_branch $net BUFx2_ASAP7_75t_SL
+    delay_branch $net BUFx2_ASAP7_75t_R
 }
 estimate_parasitics -placement
 

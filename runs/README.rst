@@ -191,6 +191,16 @@ cause, the fix and the figures before and after.
      - 0
      - 16,780
      - 90,539
+   * - 18
+     - as run 17, RVT delay cell (every macro early again)
+     - routed
+     - +4.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 16,780
+     - 90,481
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -214,4 +224,4 @@ Records
 * `Engine rate at small outgoing payloads <engine_rate.rst>`_
 * `Proofs on surviving mutants <mutants.rst>`_
 * `Buffer admission on a run of one channel's packets <buffer_admission.rst>`_
-* `Layout of the corrected RTL <corrected_rtl.rst>`_ (runs 12 to 17)
+* `Layout of the corrected RTL <corrected_rtl.rst>`_ (runs 12 to 18)

@@ -31,7 +31,7 @@ clock port buffer                       16 ps     kept (sign-off wants it)
 scan clock mux, synthesized OR-AND      47 ps     one AND-OR cell (``AO22x2``)
 root buffer                             27 ps     kept
 root gate                               18 ps     kept
-delay cell of every register tree       26-31 ps  SLVT instead of RVT
+delay cell of every register tree       26-31 ps  SLVT tried, RVT kept (below)
 ======================================= ========= ================================
 
 Stacking the 16 FIFO row gates at the middle of their registers was tried
@@ -39,8 +39,18 @@ first (run 13). Every row's 569 registers spread over the same 210 by
 150 um, so the stack gave every row the deepest tree, and insertion went to
 402 ps. It was dropped. The SLVT delay cell alone (run 14) gave 370 ps, and
 with the mux cell (run 15) 345 ps. The macros tap their group's gate ahead of
-the delay cell, so their offsets fell by the same few ps (label ways 23 to
-41 ps against 35 to 52), which their read paths can spare.
+the delay cell, so their offsets fell by the same 13 ps. On run 17 that left
+label way 1 clocked 9 ps after the registers' mean at SS, against the
+specification's rule that every macro is clocked early, and the offset
+table's generator could not take its offset away at FF:
+
+::
+
+  Error: offset_table.tcl, 102 u_lookup.u_way[1].u_macro is late by more than its buffer's delay at ff
+
+Run 18 therefore keeps the mux cell and goes back to the RVT delay cell. Its
+insertion is 353.1 ps, 27 ps under the limit, and every macro is early by
+20.9 to 70.2 ps at SS (``make clock-offsets``).
 
 Run 15 missed setup by 0.3 ps on one path, from ``in_valid`` through the OR
 tree of the egress busy term to ``busy_egress_q``, which stands on the
@@ -110,6 +120,14 @@ at SS, that path included, so the path was not changed.
      - 338.9
      - 38.3
      - 1.24%
+
+   * - 18
+     - as 17, RVT delay cell
+     - +4.0
+     - +3.9
+     - 353.1
+     - 41.2
+     - 1.16%
 
 The figures are the flow's own, from its final report on the routed and
 extracted layout, in ps. Every run routed with no overflow and no router

@@ -312,7 +312,7 @@ entries and -158 ps with two, and the layout estimate meets the clock with
 0 ps to spare (3 ps with two entries). Its latest path now runs in engine 0
 from ``count_valid`` to ``ch_available``. We did not trace whether the wider
 landing check in front of ``start`` is on it. The layout of this RTL is in
-the record Layout of the corrected RTL (runs 12 to 17).
+the record Layout of the corrected RTL (runs 12 to 18).
 
 Three or more incoming payloads back to back are not covered. The six cycles
 of each payload (four writes, two free) leave room for two reads against the
