@@ -7,13 +7,13 @@ pipeline's parser on the west and its traffic manager on the east, and
 answers the host on the south. The copies are identical and exchange no
 signals with each other.
 
-Figures that follow the layout are marked with the run that made them. They
-come from run 11 of the run table (``runs/README.rst``), the routed layout in
-``build/pws_slice/final.odb``, and from the clean-checkout sign-off of commit
-339fdcf, which built that layout from a clean checkout and ran
-``make signoff`` on it (``runs/closure.rst``). Each names the command that
-gives it again, so that the notes can be brought up to date on the signed-off
-layout.
+Figures that follow the layout are marked with the run that made them, and
+each names the command that gives it again. The block's own figures come from
+run 18 of the run table (``runs/README.rst``), the routed layout in
+``build/pws_slice/final.odb``. The sign-off figures (IR drop, sign-off's mean
+clock arrival and the least hold slack at an input port) are still those of
+run 11, from the clean-checkout sign-off of commit 339fdcf
+(``runs/closure.rst``), until the sign-off of run 18 replaces them.
 
 Views
 -----
@@ -68,12 +68,12 @@ as a macro by its LEF and Liberty alone, both with the same clocks and port
 delays, and compares every port. It fails on a difference over 10 ps, on a
 port missing from either view, and on a report that it cannot read.
 ``make views-check-bad`` shows that it fails on a view with one slowed arc, on
-an abstract without one pin and on a garbled report. On run 11 every ``in_*``,
-``out_*``, ``ahb_*``, ``ts_sync`` and scan port agreed within 1.1 ps at SS and
+an abstract without one pin and on a garbled report. On run 18 every ``in_*``,
+``out_*``, ``ahb_*``, ``ts_sync`` and scan port agreed within 1.0 ps at SS and
 0.6 ps at FF. The resets are the exception. The block bounds them by one
 period from the pin without clock latency, and the views turn that bound into
 a check against the clock pin, which credits the clock tree. The views
-therefore give the resets 307 ps (SS) and 194 ps (FF) more slack than the
+therefore give the resets 301 ps (SS) and 194 ps (FF) more slack than the
 block has. The top should treat the resets as asynchronous, as described
 below, and not rely on those arcs.
 
@@ -120,13 +120,14 @@ its M9 straps, because the configuration names no feed points, so its figure
 is the block's own drop from its pins to the cells. The clean-checkout
 sign-off of run 11 read 3.27 mV (0.47%) on VDD and 2.76 mV (0.39%) on VSS
 (``ir/VDD.log``, ``ir/VSS.log``), both worst at the north edge, at the clock
-buffer of ``u_context.u_static[3].u_macro``. The specification plans bumps
-50 um apart on the mesh, and that pitch has not been analysed.
+buffer of ``u_context.u_static[3].u_macro``. Run 18's figure comes with its
+sign-off. The specification plans bumps 50 um apart on the mesh, and that
+pitch has not been analysed.
 
 The drops of the two levels add. The specification allows 3% of the supply
 on each rail from the bump to the cells, and planned 2% of it for the block
-and 1% for the top. The block takes 0.47%, so the top has 2.53% for its
-drop between a bump and the block's M9 straps. A bump plan that feeds a copy from fewer
+and 1% for the top. On run 11 the block takes 0.47%, so the top has 2.53% for
+its drop between a bump and the block's M9 straps. A bump plan that feeds a copy from fewer
 points than its M9 straps, or feeds two copies from one bump, adds drop
 inside the block as well, which needs a new analysis of the block with the
 bump sites as feed points.
@@ -139,7 +140,7 @@ and the root clock gates placed beside the pin, and reaches the registers
 through trunks on M6 and M7. ``hclk`` and ``ts_clk`` are asynchronous to it
 and feed small trees near their pins. ``scan_clk`` is used only in shift.
 
-.. list-table:: Register clock arrival from an ideal edge at the pin, run 11
+.. list-table:: Register clock arrival from an ideal edge at the pin, run 18
    :header-rows: 1
    :widths: 14 10 14 12 14 12 24
 
@@ -152,60 +153,64 @@ and feed small trees near their pins. ``scan_clk`` is used only in shift.
      - timing view, ps
    * - ``core_clk``
      - SS
-     - 324.9
-     - 339.4
-     - 361.5
-     - 36.6
-     - 249.9 to 374.5
+     - 301.9
+     - 321.4
+     - 343.1
+     - 41.2
+     - 247.6 to 351.6
    * - ``core_clk``
      - FF
+     - 191.8
      - 207.6
-     - 221.7
-     - 242.6
-     - 35.0
-     - 170.7 to 248.7
+     - 230.6
+     - 38.8
+     - 168.2 to 235.5
    * - ``hclk``
      - SS
-     - 324.6
-     - 325.8
-     - 328.8
-     - 4.2
-     - 314.6 to 337.6
+     - 320.8
+     - 322.7
+     - 324.9
+     - 4.1
+     - 314.8 to 330.6
    * - ``hclk``
      - FF
-     - 207.0
-     - 208.9
-     - 212.6
-     - 5.6
-     - 200.9 to 218.2
+     - 203.5
+     - 205.7
+     - 208.8
+     - 5.3
+     - 200.8 to 211.6
    * - ``ts_clk``
      - SS
-     - 335.8
-     - 336.5
-     - 338.3
+     - 333.2
+     - 336.1
+     - 337.0
+     - 3.8
+     - 327.8 to 342.3
+   * - ``ts_clk``
+     - FF
+     - 210.6
+     - 211.9
+     - 213.1
      - 2.5
-     - 326.5 to 346.7
-   * - ``ts_clk``
-     - FF
-     - 214.3
-     - 215.1
-     - 216.7
-     - 2.4
-     - 209.4 to 221.2
+     - 208.0 to 215.5
 
 The arrivals are those of the registers, from ``make views-check``
 (``build/views_check/block_*_clocks.tsv``). The last column is the timing
-views' rising ``min_clock_tree_path`` and ``max_clock_tree_path``. These
-include the SRAM macros, which the tree clocks 7 to 80 ps before the
-registers at SS on purpose (``make clock-offsets``, and the
-`offset table <clock_offsets.rst>`_ for each macro).
+views' rising ``min_clock_tree_path`` and ``max_clock_tree_path`` at zero
+input slew. These include the SRAM macros, which the tree clocks early on
+purpose. On run 18 every macro is clocked 20.9 to 67.8 ps before the
+registers' mean at SS (``make clock-offsets``). The `offset table
+<clock_offsets.rst>`_ gives each macro's offset at SS and FF and what it buys.
+At FF the lookup ways ``u_lookup.u_way[0]`` and ``u_lookup.u_way[1]`` arrive
+6.7 and 7.3 ps after the mean, and their write paths keep 8.4 and 5.1 ps of
+hold slack as built.
 
-The ``BUFx4`` driver that the block's SDC puts on the pin adds about 9 ps to
-each arrival at SS and 4 ps at FF. With it the flow's final report
-(``build/pws_slice/reports/final_summary.txt``) and sign-off read these
-register arrivals:
+The ``BUFx4`` driver that the block's SDC puts on the pin adds 9 to 10 ps to
+each arrival at SS and 4 to 5 ps at FF. With it the flow's final report
+(``build/pws_slice/reports/final_summary.txt``) reads these register
+arrivals:
 
-.. list-table:: Register clock arrival with the SDC's driver on the pin, run 11
+.. list-table:: Register clock arrival with the SDC's driver on the pin, run 18
    :header-rows: 1
    :widths: 14 10 14 12 14 12 24
 
@@ -215,61 +220,62 @@ register arrivals:
      - mean, ps
      - latest, ps
      - skew, ps
-     - sign-off mean, ps
+     - sign-off mean of run 11, ps
    * - ``core_clk``
      - SS
-     - 334.5
-     - 349.0
-     - 371.1
-     - 36.6
+     - 311.9
+     - 331.4
+     - 353.1
+     - 41.2
      - 347.5
    * - ``core_clk``
      - FF
-     - 212.0
-     - 226.1
-     - 247.0
-     - 35.0
+     - 196.4
+     - 212.2
+     - 235.2
+     - 38.8
      - 225.2
    * - ``hclk``
      - SS
-     - 333.3
-     - 334.5
-     - 337.5
-     - 4.2
+     - 329.5
+     - 331.3
+     - 333.5
+     - 4.0
      - 332.1
    * - ``hclk``
      - FF
-     - 211.0
-     - 212.9
-     - 216.6
-     - 5.6
+     - 207.5
+     - 209.7
+     - 212.7
+     - 5.2
      - 211.1
    * - ``ts_clk``
      - SS
+     - 342.0
      - 344.9
-     - 345.5
-     - 347.3
-     - 2.4
+     - 345.8
+     - 3.7
      - 344.1
    * - ``ts_clk``
      - FF
-     - 218.5
-     - 219.3
-     - 220.8
-     - 2.3
+     - 214.6
+     - 215.9
+     - 217.2
+     - 2.5
      - 218.4
 
-The last column is sign-off's mean register arrival (``clock_arrival_*`` in
-``report.json``), which lies 0.9 to 2.4 ps under the flow's. ``make
-clock-skew`` reads the same ``core_clk`` skew, 36.6 ps at SS against its limit
-of 60 ps. ``make insertion-delay`` puts the latest register at 371.1 ps at SS
-against its limit of 380 ps (401.4 ps with the late derate).
+The last column is sign-off's mean register arrival on run 11
+(``clock_arrival_*`` in ``report.json``), which lay 0.9 to 2.4 ps under the
+flow's figures of that run. Run 18's comes with its sign-off. ``make
+clock-skew`` reads the same ``core_clk`` skew, 41.2 ps at SS against its limit
+of 60 ps. ``make insertion-delay`` puts the latest register at 353.1 ps at SS
+against its limit of 380 ps (380.3 ps with the late derate).
 
 The block's port budgets count from the mean register arrival, so the
 insertion delay cancels when the neighbours' registers are clocked together
 with the slice's. The chip's tree should therefore deliver ``core_clk`` to
 each copy's pin earlier than to the parser's and traffic manager's
-registers by the mean insertion delay, 339 ps at SS and 222 ps at FF. A tree
+registers by the mean insertion delay, 321 ps at SS and 208 ps at FF. A tree
 that is balanced at SS and scales differently to FF moves the neighbours'
 edges against the slice's by the difference.
 
@@ -277,7 +283,7 @@ The timing card launches ``ts_sync`` with ``ts_clk``, so its budget counts
 from the ``ts_clk`` pin and the two must be routed together. ``hclk`` needs
 no alignment with ``core_clk``. Its budgets count from the mean arrival of
 the ``hclk`` registers, so the fabric's registers should be clocked that much
-after the slice's ``hclk`` pin, 326 ps at SS.
+after the slice's ``hclk`` pin, 323 ps at SS.
 
 Port timing
 -----------
@@ -330,12 +336,12 @@ everywhere.
 
 The timing views give the same timing counted from the clock edge at the
 block pin, which is what a top that uses them sees. The table gives the
-worst port of each group on run 11 (``make views-check``, reports in
+worst port of each group on run 18 (``make views-check``, reports in
 ``build/views_check/top_*.rpt``), with the SDC's uncertainty included. An
 input must arrive by the latest time and must not change before the
 earliest. An output changes between its two clock-to-output times.
 
-.. list-table:: Port timing of the views from the clock pin, run 11
+.. list-table:: Port timing of the views from the clock pin, run 18
    :header-rows: 1
    :widths: 30 34 18 18
 
@@ -345,42 +351,42 @@ earliest. An output changes between its two clock-to-output times.
      - FF, ps
    * - ``in_*`` inputs
      - latest, earliest arrival
-     - 738.6, 320.8
-     - 773.8, 205.6
+     - 763.2, 300.6
+     - 773.1, 198.7
    * - ``in_ready``
      - clock to output
-     - 461.0 to 551.7
-     - 282.6 to 328.6
+     - 460.1 to 545.7
+     - 281.3 to 322.9
    * - ``out_*`` outputs
      - clock to output
-     - 418.6 to 661.7
-     - 263.1 to 407.2
+     - 394.6 to 580.2
+     - 244.3 to 348.3
    * - ``out_ready``
      - latest, earliest arrival
-     - 740.8, 242.0
-     - 756.0, 179.5
+     - 741.4, 239.0
+     - 754.5, 176.6
    * - ``ahb_*`` inputs
      - latest, earliest arrival
-     - 2,154.6, 270.2
-     - 2,369.8, 189.6
+     - 2,027.2, 216.4
+     - 2,315.5, 157.9
    * - ``ahb_*`` outputs
      - clock to output
-     - 474.0 to 895.6
-     - 276.0 to 478.8
+     - 452.7 to 843.7
+     - 267.5 to 452.7
    * - ``ts_sync``, from ``ts_clk``
      - latest, earliest arrival
-     - 6,519.8, -231.8
-     - 7,355.5, -46.6
+     - 6,600.5, -135.6
+     - 7,382.4, -13.0
 
-For example, at SS the mean ``core_clk`` arrival is 339.4 ps, so the
-ingress data may arrive until 738.6 - 339.4 = 399.2 ps after the common edge,
-which leaves 69.2 ps over the 330 ps budget. On the hold side the data may
-change no earlier than 18.6 ps before the common edge at SS (320.8 - 339.4),
-and 16.1 ps before it at FF (205.6 - 221.7). The ingress hold margin is
+For example, at SS the mean ``core_clk`` arrival is 321.4 ps, so the
+ingress data may arrive until 763.2 - 321.4 = 441.8 ps after the common edge,
+which leaves 111.8 ps over the 330 ps budget. On the hold side the data may
+change no earlier than 20.8 ps before the common edge at SS (300.6 - 321.4),
+and 8.9 ps before it at FF (198.7 - 207.6). The ingress hold margin is
 therefore small. A parser whose clock runs ahead of the slice's registers by
-more than its own shortest clock-to-output and wire and those 16 ps breaks
+more than its own shortest clock-to-output and wire and those 9 ps breaks
 hold at the slice. In the same way ``ts_sync`` may change no earlier than
-46.6 ps before the ``ts_clk`` edge at the pins at FF.
+13.0 ps before the ``ts_clk`` edge at the pins at FF.
 
 Scan
 ----
@@ -399,7 +405,7 @@ chains shift together at up to 100 MHz.
      - ports
    * - 0 to 15
      - ``core_clk``
-     - 1,795 or 1,796
+     - 1,798 or 1,799
      - ``scan_in[k]``, ``scan_out[k]``, below the chain's strip of the
        south edge
    * - 16
@@ -411,10 +417,10 @@ chains shift together at up to 100 MHz.
      - 133
      - among the timing-card pins
 
-The chains hold 29,161 flops, so a load takes 1,796 ``scan_clk`` cycles.
+The chains hold 29,210 flops, so a load takes 1,799 ``scan_clk`` cycles.
 ASAP7's scan flop has only an inverted output, so the data inverts along a
 chain. ``flow/scan_stitch.tcl`` builds the chains and prints their lengths.
-On run 11 ``make scan-sim`` shifted the routed netlist for 2,308 ``scan_clk``
+On run 18 ``make scan-sim`` shifted the routed netlist for 2,311 ``scan_clk``
 cycles at 10 ns, without cell delays, and every chain passed.
 In shift, ``scan_in`` and ``scan_out`` are timed at 4,000 ps in and out
 against the mean ``scan_clk`` arrival, which is the tester's 40% of the
@@ -423,12 +429,12 @@ period.
 ``scan_mode`` and ``scan_en`` are held by case analysis in both modes, so
 sign-off does not time their changes. ``scan_en`` drives every scan flop and
 every clock gate through the block's own buffer tree. ``make views-scan-en``
-times it in the shift mode with ``scan_en`` free. On run 11 it reaches the
-29,220 scan-enable pins of the flops and clock gates from 229.2 to 1,346.1 ps
-after the pin at SS, and from 121.1 to 665.1 ps at FF. Against a rising
+times it in the shift mode with ``scan_en`` free. On run 18 it reaches the
+29,269 scan-enable pins of the flops and clock gates from 232.7 to 1,522.1 ps
+after the pin at SS, and from 121.9 to 727.2 ps at FF. Against a rising
 ``scan_clk`` edge at the pins, and with the SDC's uncertainty, a change of
-``scan_en`` must come at least 163.2 ps (SS) and 129.7 ps (FF) after one edge,
-and at least 1,132.2 ps (SS) and 531.1 ps (FF) before the next. Each copy has
+``scan_en`` must come at least 153.8 ps (SS) and 128.8 ps (FF) after one edge,
+and at least 1,376.8 ps (SS) and 635.2 ps (FF) before the next. Each copy has
 its own tree, so the top only has to bring ``scan_en`` to the four copies
 inside that window, buffered as a tree of its own. ``scan_mode`` changes only
 between test and function.

@@ -11,10 +11,11 @@ data that the cells receive.
 Runs
 ----
 
-All figures are of run 11 of the run table, the routed layout that ``build/pws_slice/final.odb``
-held when they were taken (SHA-256 ``277f648f1501``). They come from the clean-checkout sign-off of
-commit ``339fdcf``, which built the layout from a clean checkout of that commit and ran
-``make signoff SIGNOFF_FLAGS=--record`` on it.
+The figures of the project's own targets are of run 18 of the run table, the routed layout in
+``build/pws_slice/final.odb`` (SHA-256 ``92460f0f82b5``). The figures of sign-off's power report are
+still of run 11 (SHA-256 ``277f648f1501``), from the clean-checkout sign-off of commit ``339fdcf``,
+which built that layout from a clean checkout and ran ``make signoff SIGNOFF_FLAGS=--record`` on it.
+They are marked with their run and will be replaced by the sign-off of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -23,18 +24,20 @@ commit ``339fdcf``, which built the layout from a clean checkout of that commit 
    * - run
      - figures
    * - whole sign-off run ``build/pws_slice/signoff_full`` (``report.json``, check ``power``)
-     - power of the whole workload run, and each instance's power in ``power/instances.tsv``
-   * - ``make idle-power``, run again on the same layout once it read the flow's extraction
-     - standard-cell power in the full-load and idle windows
+     - run 11: power of the whole workload run, and each instance's power in
+       ``power/instances.tsv``
+   * - ``make idle-power``, with the flow's extraction (``final.spef``)
+     - run 18: standard-cell power in the full-load and idle windows
    * - ``make slvt-cells``
-     - SLVT share of cells
+     - run 18: SLVT share of cells
    * - ``make hold-buffers``
-     - hold-buffer area, by the stage that added the cells
+     - run 18: hold-buffer area, by the stage that added the cells
 
 Sustained workload
 ------------------
 
-Sign-off simulates the whole workload run on the final netlist (9,139 ns), from reset through
+The figures of this section are of run 11. Sign-off simulates the whole workload run on the final
+netlist (9,139 ns), from reset through
 table set-up, full load and the idle window, and averages the power over all of it. Its total is
 111.6 mW (1,020 nJ over the run). To the macros' own power from their views it adds the allowance
 of the locked limits, 4 mW for each 2048x39 macro and 6 mW for each 256x128 macro (64 mW in all),
@@ -97,26 +100,26 @@ Only the standard cells count towards the idle limit.
      - clock (mW)
      - standard cells (mW)
    * - full load
-     - 24.52
-     - 11.96
-     - 13.06
-     - 49.53
+     - 24.607
+     - 11.565
+     - 12.546
+     - 48.718
    * - idle
-     - 0.85
-     - 0.36
-     - 0.85
-     - 2.05
+     - 0.846
+     - 0.281
+     - 0.802
+     - 1.929
 
-Idle standard-cell power is 4.14% of full load, against a limit of 15%. At idle the root gates
-stop every group, and only the ungated branch, the trunk up to the root gates and the small
-``hclk`` and ``ts_clk`` domains are clocked. The macros draw 45.2 mW at full load and 1.8 mW at
-idle (estimates), which is their leakage.
+On run 18 idle standard-cell power is 3.96% of full load, against a limit of 15%. At idle the root
+gates stop every group, and only the ungated branch, the trunk up to the root gates and the small
+``hclk`` and ``ts_clk`` domains are clocked. The macros draw 45.1 mW at full load and 1.8 mW at idle
+(estimates), which is their leakage.
 
 Leakage and threshold voltage
 -----------------------------
 
-Leakage is taken from each instance's power in the sign-off run. Taps, fill and decap cells leak
-nothing in the kit's views and are left out.
+Leakage is taken from each instance's power in the sign-off run, so the table is of run 11. Taps,
+fill and decap cells leak nothing in the kit's views and are left out.
 
 .. list-table::
    :header-rows: 1
@@ -153,18 +156,19 @@ nothing in the kit's views and are left out.
      - 1,804.6
      -
 
-SLVT cells are 1.83% of cells (1,688 of 92,480 as ``make slvt-cells`` counts them, without the
-51 tie cells), against a limit of 25%. Nearly all are buffers of the clock trees and the macro
-branches, with 83 rebuffers from repair, and they carry almost four fifths of the standard-cell
-leakage. Standard-cell leakage is 0.13 mW, about 6% of the idle standard-cell power.
+On run 18 SLVT cells are 1.73% of cells (1,566 of 90,481 as ``make slvt-cells`` counts them,
+without the 51 tie cells), against a limit of 25%. Nearly all are buffers of the clock trees and the
+macro branches (1,510 of them drive a clock net of ``final.def``), with 40 rebuffers from repair.
+On run 11 they carried almost four fifths of the standard-cell leakage, and standard-cell leakage
+was 0.13 mW, about 6% of the idle standard-cell power.
 
 Hold buffers
 ------------
 
 Every stage marks the cells that its hold repair adds with the stage's name. The layout tool's setup
-repair also adds hold buffers where it finds hold misses, and the stage marks those too. The 4,464
-marked cells take 296.3 um2, which is 1.75% of the 16,949.8 um2 of standard cells, against a limit
-of under 7%. All of them carry the names that hold repair gives its buffers (``hold<N>``).
+repair also adds hold buffers where it finds hold misses, and the stage marks those too. On run 18
+the 2,886 marked cells take 194.4 um2, which is 1.16% of the 16,780.1 um2 of standard cells, against
+a limit of under 7%. All of them carry the names that hold repair gives its buffers (``hold<N>``).
 
 .. list-table::
    :header-rows: 1
@@ -176,20 +180,26 @@ of under 7%. All of them carry the names that hold repair gives its buffers (``h
      - setup repair
      - cells
    * - clock tree
-     - 1,734
-     - 899
-     - 70
-     - 2,703
+     - 1,491
+     - 976
+     - 51
+     - 2,518
    * - route
-     - 1,284
-     - 473
-     - 4
-     - 1,761
+     - 350
+     - 0
+     - 0
+     - 350
+   * - ECO
+     - 18
+     - 0
+     - 0
+     - 18
    * - all
-     - 3,018
-     - 1,372
-     - 74
-     - 4,464
+     - 1,859
+     - 976
+     - 51
+     - 2,886
 
-The ECO stage added none. Most are the smallest delay cells (2,791 ``HB1xp67``), and together
-they draw 0.15 mW of the sustained workload's power.
+Most are the smallest delay cells (1,857 of the ``hold<N>`` cells in ``final.def`` are ``HB1xp67``).
+On run 11 the hold buffers drew 0.15 mW of the sustained workload's power (sign-off's
+``power/instances.tsv``).

@@ -50,7 +50,7 @@ table's generator could not take its offset away at FF:
 
 Run 18 therefore keeps the mux cell and goes back to the RVT delay cell. Its
 insertion is 353.1 ps, 27 ps under the limit, and every macro is early by
-20.9 to 70.2 ps at SS (``make clock-offsets``).
+20.9 to 67.8 ps at SS on the routed layout (``make clock-offsets``).
 
 Run 15 missed setup by 0.3 ps on one path, from ``in_valid`` through the OR
 tree of the egress busy term to ``busy_egress_q``, which stands on the
