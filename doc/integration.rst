@@ -11,9 +11,11 @@ Figures that follow the layout are marked with the run that made them, and
 each names the command that gives it again. The block's own figures come from
 run 18 of the run table (``runs/README.rst``), the routed layout in
 ``build/pws_slice/final.odb``. The sign-off figures (IR drop, sign-off's mean
-clock arrival and the least hold slack at an input port) are still those of
-run 11, from the clean-checkout sign-off of commit 339fdcf
-(``runs/closure.rst``), until the sign-off of run 18 replaces them.
+clock arrival and the least hold slack at an input port) are of run 18 too.
+They come from the whole sign-off run that ``make signoff
+SIGNOFF_FLAGS=--record`` made from a clean checkout of commit c55d190, which
+rebuilt the same layout, and its reports are in
+``build/pws_slice/signoff_full/``.
 
 Views
 -----
@@ -118,19 +120,20 @@ the sustained workload and 4 mW for each 2048x39 macro and 6 mW for each
 256x128 macro (64 mW along the north row). It feeds each rail over all 33 of
 its M9 straps, because the configuration names no feed points, so its figure
 is the block's own drop from its pins to the cells. The clean-checkout
-sign-off of run 11 read 3.27 mV (0.47%) on VDD and 2.76 mV (0.39%) on VSS
-(``ir/VDD.log``, ``ir/VSS.log``), both worst at the north edge, at the clock
-buffer of ``u_context.u_static[3].u_macro``. Run 18's figure comes with its
-sign-off. The specification plans bumps 50 um apart on the mesh, and that
-pitch has not been analysed.
+sign-off of run 18 read 3.92 mV (0.56%) on VDD and 4.18 mV (0.60%) on VSS
+(``ir/VDD.log``, ``ir/VSS.log``). The worst VDD drop is at the north edge, at
+the clock buffer of ``u_context.u_static[2].u_macro`` (203.364, 247.59 um).
+The worst VSS drop is at the clock-tree buffer ``clkbuf_2_0_0__04127_`` in
+the west half of the core (107.784, 104.76 um). The specification plans bumps
+50 um apart on the mesh, and that pitch has not been analysed.
 
 The drops of the two levels add. The specification allows 3% of the supply
 on each rail from the bump to the cells, and planned 2% of it for the block
-and 1% for the top. On run 11 the block takes 0.47%, so the top has 2.53% for
-its drop between a bump and the block's M9 straps. A bump plan that feeds a copy from fewer
-points than its M9 straps, or feeds two copies from one bump, adds drop
-inside the block as well, which needs a new analysis of the block with the
-bump sites as feed points.
+and 1% for the top. On run 18 the block takes 0.56% on VDD and 0.60% on VSS,
+so the top has 2.44% and 2.40% for its drop between a bump and the block's M9
+straps. A bump plan that feeds a copy from fewer points than its M9 straps, or
+feeds two copies from one bump, adds drop inside the block as well, which
+needs a new analysis of the block with the bump sites as feed points.
 
 Clocks
 ------
@@ -220,56 +223,57 @@ arrivals:
      - mean, ps
      - latest, ps
      - skew, ps
-     - sign-off mean of run 11, ps
+     - sign-off mean, ps
    * - ``core_clk``
      - SS
      - 311.9
      - 331.4
      - 353.1
      - 41.2
-     - 347.5
+     - 331.8
    * - ``core_clk``
      - FF
      - 196.4
      - 212.2
      - 235.2
      - 38.8
-     - 225.2
+     - 212.3
    * - ``hclk``
      - SS
      - 329.5
      - 331.3
      - 333.5
      - 4.0
-     - 332.1
+     - 332.0
    * - ``hclk``
      - FF
      - 207.5
      - 209.7
      - 212.7
      - 5.2
-     - 211.1
+     - 209.9
    * - ``ts_clk``
      - SS
      - 342.0
      - 344.9
      - 345.8
      - 3.7
-     - 344.1
+     - 345.5
    * - ``ts_clk``
      - FF
      - 214.6
      - 215.9
      - 217.2
      - 2.5
-     - 218.4
+     - 216.2
 
-The last column is sign-off's mean register arrival on run 11
-(``clock_arrival_*`` in ``report.json``), which lay 0.9 to 2.4 ps under the
-flow's figures of that run. Run 18's comes with its sign-off. ``make
-clock-skew`` reads the same ``core_clk`` skew, 41.2 ps at SS against its limit
-of 60 ps. ``make insertion-delay`` puts the latest register at 353.1 ps at SS
-against its limit of 380 ps (380.3 ps with the late derate).
+The last column is sign-off's mean register arrival (``clock_arrival_*`` in
+``report.json``, the mean of the register sinks in
+``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``). It lies 0.1 to
+0.7 ps over the flow's figures. ``make clock-skew`` reads the same
+``core_clk`` skew, 41.2 ps at SS against its limit of 60 ps. ``make
+insertion-delay`` puts the latest register at 353.1 ps at SS against its
+limit of 380 ps (380.3 ps with the late derate).
 
 The block's port budgets count from the mean register arrival, so the
 insertion delay cancels when the neighbours' registers are clocked together
@@ -517,6 +521,11 @@ checked:
   (``make scan-sim`` runs without them), and
 * antenna values in the abstract, which the platform's rules do not give.
 
-Sign-off of run 11 passed with no open item. Its least hold slack at an input
-port is 5.8 ps at FF, on ``in_data[457]`` (``timing/func/FF/hold.rpt``), so
-the ingress hold margin above is the one for the top to watch.
+Sign-off of run 18 passed all 28 of its checks. Its least hold slack at an
+input port is 2.5 ps, from ``scan_in[7]`` to
+``u_packet_fifo.g_row[14].beat[75]`` in the functional mode at FF
+(``timing/func/FF/hold.rpt``). The same path keeps 3.3 ps in the shift mode
+(``timing/shift/FF/hold.rpt``). The least at an ``in_*`` port is 3.6 ps, on
+``in_data[285]`` at FF in the functional mode. No other corner or mode has
+less at a port. The ingress hold margin above and the scan inputs in shift are
+therefore the ones for the top to watch.

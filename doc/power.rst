@@ -11,11 +11,10 @@ data that the cells receive.
 Runs
 ----
 
-The figures of the project's own targets are of run 18 of the run table, the routed layout in
-``build/pws_slice/final.odb`` (SHA-256 ``92460f0f82b5``). The figures of sign-off's power report are
-still of run 11 (SHA-256 ``277f648f1501``), from the clean-checkout sign-off of commit ``339fdcf``,
-which built that layout from a clean checkout and ran ``make signoff SIGNOFF_FLAGS=--record`` on it.
-They are marked with their run and will be replaced by the sign-off of run 18.
+Every figure here is of run 18 of the run table, the routed layout in ``build/pws_slice/final.odb``
+(SHA-256 ``92460f0f82b5``). The figures of sign-off's power report come from the clean-checkout
+sign-off of commit ``c55d190``, which built the layout again from a clean checkout (its
+``final.odb`` has the same SHA-256) and ran ``make signoff SIGNOFF_FLAGS=--record`` on it.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +23,7 @@ They are marked with their run and will be replaced by the sign-off of run 18.
    * - run
      - figures
    * - whole sign-off run ``build/pws_slice/signoff_full`` (``report.json``, check ``power``)
-     - run 11: power of the whole workload run, and each instance's power in
+     - run 18: power of the whole workload run, and each instance's power in
        ``power/instances.tsv``
    * - ``make idle-power``, with the flow's extraction (``final.spef``)
      - run 18: standard-cell power in the full-load and idle windows
@@ -36,10 +35,9 @@ They are marked with their run and will be replaced by the sign-off of run 18.
 Sustained workload
 ------------------
 
-The figures of this section are of run 11. Sign-off simulates the whole workload run on the final
-netlist (9,139 ns), from reset through
-table set-up, full load and the idle window, and averages the power over all of it. Its total is
-111.6 mW (1,020 nJ over the run). To the macros' own power from their views it adds the allowance
+Sign-off simulates the whole workload run on the final netlist (9,139 ns), from reset through table
+set-up, full load and the idle window, and averages the power over all of it. Its total is 111.2 mW
+(1,016 nJ over the run). To the macros' own power from their views it adds the allowance
 of the locked limits, 4 mW for each 2048x39 macro and 6 mW for each 256x128 macro (64 mW in all),
 which the IR analysis uses. The activity comes from a simulation without cell delays, so glitch
 power is left out.
@@ -54,15 +52,15 @@ power is left out.
      - leakage
      - total
    * - standard cells
-     - 15.93
-     - 8.84
-     - 0.13
-     - 24.91
+     - 15.65
+     - 8.70
+     - 0.12
+     - 24.48
    * - macros, from their views (estimate)
      - 20.75
      - 0.17
      - 1.80
-     - 22.73
+     - 22.72
    * - macro allowance (estimate)
      -
      -
@@ -72,12 +70,12 @@ power is left out.
      -
      -
      -
-     - 111.64
+     - 111.20
 
 The rows are split by instance from ``power/instances.tsv``. Their sums are the figures of
-``report.json``: 36.69 mW internal, 9.01 mW switching and 1.94 mW leakage, and 86.73 mW for the
-macros with their allowance (estimate). Of the standard cells' 24.91 mW, 12.40 mW is sequential,
-5.71 mW combinational and 6.79 mW in the clock trees.
+``report.json``: 36.40 mW internal, 8.87 mW switching and 1.93 mW leakage, and 86.72 mW for the
+macros with their allowance (estimate). Of the standard cells' 24.48 mW, 12.45 mW is sequential,
+5.51 mW combinational and 6.52 mW in the clock trees.
 
 Full load and idle
 ------------------
@@ -118,8 +116,9 @@ gates stop every group, and only the ungated branch, the trunk up to the root ga
 Leakage and threshold voltage
 -----------------------------
 
-Leakage is taken from each instance's power in the sign-off run, so the table is of run 11. Taps,
-fill and decap cells leak nothing in the kit's views and are left out.
+Leakage is taken from each instance's power in the sign-off run (``power/instances.tsv``), with the
+threshold voltage given by the suffix of the cell name. Taps, fill and decap cells leak nothing in
+the kit's views and are left out, and the tie cells are counted.
 
 .. list-table::
    :header-rows: 1
@@ -131,24 +130,24 @@ fill and decap cells leak nothing in the kit's views and are left out.
      - leakage (uW)
      - share of leakage
    * - RVT
-     - 77,918
-     - 84.2%
-     - 13.0
-     - 9.7%
+     - 75,131
+     - 83.0%
+     - 12.7
+     - 10.3%
    * - LVT
-     - 12,925
-     - 14.0%
-     - 15.8
-     - 11.8%
+     - 13,835
+     - 15.3%
+     - 16.5
+     - 13.4%
    * - SLVT
-     - 1,688
-     - 1.82%
-     - 104.6
-     - 78.5%
+     - 1,566
+     - 1.73%
+     - 94.5
+     - 76.4%
    * - standard cells
-     - 92,531
+     - 90,532
      -
-     - 133.3
+     - 123.8
      -
    * - macros (estimate)
      - 14
@@ -159,8 +158,8 @@ fill and decap cells leak nothing in the kit's views and are left out.
 On run 18 SLVT cells are 1.73% of cells (1,566 of 90,481 as ``make slvt-cells`` counts them,
 without the 51 tie cells), against a limit of 25%. Nearly all are buffers of the clock trees and the
 macro branches (1,510 of them drive a clock net of ``final.def``), with 40 rebuffers from repair.
-On run 11 they carried almost four fifths of the standard-cell leakage, and standard-cell leakage
-was 0.13 mW, about 6% of the idle standard-cell power.
+They carry about three quarters of the standard-cell leakage, and standard-cell leakage is 0.12 mW,
+about 6% of the idle standard-cell power.
 
 Hold buffers
 ------------
@@ -201,5 +200,5 @@ a limit of under 7%. All of them carry the names that hold repair gives its buff
      - 2,886
 
 Most are the smallest delay cells (1,857 of the ``hold<N>`` cells in ``final.def`` are ``HB1xp67``).
-On run 11 the hold buffers drew 0.15 mW of the sustained workload's power (sign-off's
-``power/instances.tsv``).
+The 2,886 hold buffers draw 0.11 mW of the sustained workload's power (the ``hold<N>`` instances in
+sign-off's ``power/instances.tsv``).
