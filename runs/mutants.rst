@@ -117,3 +117,12 @@ It keeps the lookup group's root gate open, so it changes power and not
 function. The specification (Clocks and clock gating) asks that only the
 ungated branch be clocked at idle, which is a rule about activity and not
 about port values.
+
+The draw of run 18
+------------------
+
+Sign-off draws its mutants from the RTL, so the numbers moved when the RTL
+changed after the freeze. In the sign-off of run 18 (commit c55d190) the same
+change, ``s0_op != OP_IDLE`` stuck at 1 at ``rtl/pws_extract.sv`` line 64, is
+mutant 106 of the control draw, and it survives the bench as before. The
+proofs above cover it unchanged.
