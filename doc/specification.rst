@@ -703,6 +703,13 @@ three clock muxes and holds the reset synchronizers released, and
 ``scan_en`` opens every clock gate. In ``func`` both are held at 0. A shift simulation through every chain on the final
 netlist checks the stitching.
 
+While ``scan_mode`` is 1, every flop of the three trees is clocked by the
+rising edge of ``scan_clk`` alone, and ``core_clk``, ``hclk`` and ``ts_clk``
+have no effect, so every output changes only after a rising ``scan_clk``
+edge. The ``host_meet`` run checks this at the core and host ports with the
+functional clocks still running. Capture with ``scan_mode`` at 1 and
+``scan_en`` at 0 is not used by the slice's test and is not specified.
+
 Floorplan
 ---------
 

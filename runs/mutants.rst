@@ -126,3 +126,46 @@ changed after the freeze. In the sign-off of run 18 (commit c55d190) the same
 change, ``s0_op != OP_IDLE`` stuck at 1 at ``rtl/pws_extract.sv`` line 64, is
 mutant 106 of the control draw, and it survives the bench as before. The
 proofs above cover it unchanged.
+
+That draw also left three new survivors, all in code that changed after the
+freeze:
+
+=========== ====== ================================================================
+mutant      draw   change
+=========== ====== ================================================================
+20          all    ``scan_clk`` inverted at pin B1 of the ``hclk`` mux
+28          all    ``landing_two`` of the engine's landing check stuck at 0
+102         control the core mux's select inverter stuck at 1, so that scan mode
+                   ORs ``core_clk`` into ``scan_clk``
+=========== ====== ================================================================
+
+The bench never ran scan mode, and no run made two fills land at once. Two
+steps were added, each written from the documents. In ``host_meet``, before
+the run starts, the slice is put into scan mode with the functional clocks
+still running, and for 40 ``scan_clk`` cycles packets and two host reads are
+driven one nanosecond after each rising edge. Watchers fail the run if any
+output of the core or host ports changes while ``scan_clk`` is low, and if
+neither group moved at all. In ``engine_rate``, a last step keeps a channel of
+8-byte outgoing payloads refilled, so that one-unit fills start every other
+cycle while row writes hold the reads back, and the scoreboard compares
+every engine packet. Only the data is checked there, because the rate at this
+size is the listed miss of ``engine_small``.
+
+Each mutant was applied by hand to a copy of the RTL and failed its run:
+
+=========== =================================================================================
+mutant      first error
+=========== =================================================================================
+20          an hclk port output moved while scan_clk was low in scan mode (``host_meet``)
+102         a core_clk port output moved while scan_clk was low in scan mode (``host_meet``)
+28          engine packet of engine 0 channel 0 differs (``engine_rate``)
+=========== =================================================================================
+
+With the two steps, ``signoff run --only bench,coverage,mutants`` on that RTL
+caught 30 of 30 mutants and 19 of 20 in the control draw, where 106 alone
+survives, and coverage stood at 99.4% of lines and 98.0% of branches.
+
+The same change found that ``start_run`` cleared the error count, which let
+an error found before it pass. The line was removed, and every run already
+calls ``start_run`` first. Not checked: the ``ts_clk`` domain has no port
+output, so its scan clocking is not seen, and capture with ``scan_en`` at 0.

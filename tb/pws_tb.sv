@@ -148,6 +148,7 @@ module pws_tb;
   // ------------------------------------------------------------------
   // ingress driver
 
+  bit scan_step;
   pws_packet send_queue[$];
   int send_gap[$];
   int hole_percent;
@@ -203,6 +204,8 @@ module pws_tb;
     hole_percent = 0;
     forever begin
       @(posedge core_clk);
+      if (scan_step)
+        continue;
 
       // transfer at this edge
       if (in_valid && ready_seen) begin
@@ -322,6 +325,8 @@ module pws_tb;
     meta_seen = 0;
     forever begin
       @(posedge core_clk);
+      if (scan_step)
+        continue;
 
       // transfer at this edge
       if (valid_seen && out_ready) begin
@@ -1422,7 +1427,6 @@ module pws_tb;
 
   task automatic start_run(int core_cycles = 40, int host_cycles = 16, int ts_cycles = 12);
     logic [31:0] value;
-    errors = 0;
     latency_max = 0;
     latency_count = 0;
     engine_payload_bytes = 0;
@@ -1816,6 +1820,13 @@ module pws_tb;
                          rate, 8 * refilled_units[i], refill));
       end
     end
+
+    // One-unit fills start every other cycle, so while the refill's row writes hold the reads
+    // back, the read queue carries the ends of two fills and a third must wait. Only the data
+    // is checked here, because the rate at 8 bytes is a known miss of engine_small.
+    step("one channel kept refilled, 8-byte outgoing payloads");
+    setup_channel(0, 0, 32, 1, 64, 12, 1, 1, 16'($urandom()));
+    engine_payload_rate(10, 1, rate, 16, 64);
     for (int c = 0; c < 2; c++)
       host_check(ADDR_CHANNELS + 20'(32 * c + 'h18));
   endtask
@@ -2372,6 +2383,79 @@ module pws_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // scan mode clocking
+
+  // In scan mode scan_clk alone clocks all three trees. The ports are driven just after a rising
+  // scan_clk edge and core_clk, hclk and ts_clk keep running, so any output that moves while
+  // scan_clk is low was clocked by something else (a functional clock or a falling edge). The
+  // chains are not stitched in RTL, so the flops take their D inputs and the step only watches
+  // when outputs move, not what they carry.
+  bit scan_watch;
+  int scan_core_changes;
+  int scan_host_changes;
+
+  always @(in_ready or out_valid or out_sop or out_eop or out_bytes or out_data or out_meta)
+    if (scan_watch) begin
+      scan_core_changes++;
+      if (scan_clk !== 1'b1)
+        fail("a core_clk port output moved while scan_clk was low in scan mode");
+    end
+
+  always @(ahb_hreadyout or ahb_hrdata or ahb_hresp or ahb_irq)
+    if (scan_watch) begin
+      scan_host_changes++;
+      if (scan_clk !== 1'b1)
+        fail("an hclk port output moved while scan_clk was low in scan mode");
+    end
+
+  task automatic scan_clocking();
+    power_up(40, 16, 12);
+    wait_ns(40.0);
+    scan_step = 1;
+    out_ready = 0;
+    scan_core_changes = 0;
+    scan_host_changes = 0;
+
+    // Enter scan mode while scan_clk is low, so that the switch itself makes no rising edge.
+    @(negedge scan_clk);
+    #(1.0);
+    scan_mode = 1;
+    scan_en = 1;
+    scan_watch = 1;
+
+    // one-beat packets for in_ready, then an ID read and a counter read over the core crossing
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      @(posedge scan_clk);
+      #(1.0);
+      in_valid = cycle < 8;
+      in_sop = 1;
+      in_eop = 1;
+      in_bytes = 7'd64;
+      in_data = {16{32'h5ca5c10c}};
+      in_meta = 64'(cycle);
+      ahb_hsel = cycle == 10 || cycle == 14;
+      ahb_htrans = ahb_hsel ? 2'b10 : 2'b00;
+      ahb_haddr = cycle == 14 ? ADDR_COUNTERS : ADDR_ID;
+      ahb_hwrite = 0;
+      ahb_hsize = 3'd2;
+    end
+    scan_watch = 0;
+
+    $display("scan mode: %0d core_clk and %0d hclk output changes over 40 scan_clk cycles",
+             scan_core_changes, scan_host_changes);
+    if (scan_core_changes == 0)
+      fail("no core_clk port output moved in scan mode, so their clocking went unchecked");
+    if (scan_host_changes == 0)
+      fail("no hclk port output moved in scan mode, so their clocking went unchecked");
+
+    // back to functional operation through a full power-up
+    in_valid = 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    scan_step = 0;
+  endtask
+
+  // ------------------------------------------------------------------
   // host accesses meeting packets, registers and error responses
 
   task automatic test_host_meet();
@@ -2380,6 +2464,8 @@ module pws_tb;
     logic [23:0] key_a;
     logic [23:0] key_b;
     int index;
+    step("outputs follow scan_clk alone in scan mode");
+    scan_clocking();
     start_run();
 
     step("registers");
