@@ -707,8 +707,13 @@ While ``scan_mode`` is 1, every flop of the three trees is clocked by the
 rising edge of ``scan_clk`` alone, and ``core_clk``, ``hclk`` and ``ts_clk``
 have no effect, so every output changes only after a rising ``scan_clk``
 edge. The ``host_meet`` run checks this at the core and host ports with the
-functional clocks still running. Capture with ``scan_mode`` at 1 and
-``scan_en`` at 0 is not used by the slice's test and is not specified.
+functional clocks still running. The ``ts_clk`` domain has no port, so the
+same run reads ``TS_NOW`` over the host port in scan mode with ``TS_RATE`` at
+0xFFFFFFFF, which makes the count step once per edge of the clock that drives
+it. With ``ts_clk`` at 125 MHz and ``scan_clk`` at 100 MHz, and across a stop
+of ``scan_clk``, the count must follow the ``scan_clk`` edges alone. Capture
+with ``scan_mode`` at 1 and ``scan_en`` at 0 is not used by the slice's test
+and is not specified.
 
 Floorplan
 ---------

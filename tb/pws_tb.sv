@@ -131,10 +131,21 @@ module pws_tb;
     end
   end
 
+  // scan_clk_held stops scan_clk low after its next falling edge
+  bit scan_clk_held;
+  longint scan_cycle;
+
   initial begin
+    scan_clk_held = 0;
+    scan_cycle = 0;
     forever begin
       #(5.0);
-      scan_clk = ~scan_clk;
+      if (scan_clk)
+        scan_clk = 0;
+      else if (!scan_clk_held) begin
+        scan_cycle++;
+        scan_clk = 1;
+      end
     end
   end
 
@@ -2456,6 +2467,164 @@ module pws_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // timestamp clocking in scan mode
+
+  // The ts_clk domain has no port, so we watch it through TS_NOW and STATUS read over the host
+  // port, which scan_clk clocks too. ts_clk keeps running faster than scan_clk, and scan_clk
+  // stops for a while, so a count that followed ts_clk would run ahead of the scan_clk edges. The
+  // port watch of the step above stays on, so no output may move while scan_clk stands still.
+  longint scan_access_edge;
+  longint scan_access_ts_edge;
+  int scan_access_edges;
+
+  // one AHB transfer on scan_clk, driven 1 ns after its rising edges
+  task automatic scan_host_access(bit write, logic [19:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+    bit ready;
+    bit response;
+    int waited;
+    string name;
+    name = $sformatf("%s of 0x%05h", write ? "write" : "read", address);
+    rdata = 'x;
+    @(posedge scan_clk);
+    #(1.0);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+
+    // address phase
+    waited = 0;
+    forever begin
+      ready = ahb_hreadyout === 1'b1;
+      @(posedge scan_clk);
+      waited++;
+      if (ready || waited == 64)
+        break;
+      #(1.0);
+    end
+    scan_access_edge = scan_cycle;
+    scan_access_ts_edge = ts_cycle;
+    #(1.0);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    if (!ready) begin
+      fail($sformatf("%s in scan mode: address not taken in 64 scan_clk cycles", name));
+      return;
+    end
+
+    // data phase
+    scan_access_edges = 0;
+    forever begin
+      ready = ahb_hreadyout === 1'b1;
+      response = ahb_hresp === 1'b1;
+      rdata = ahb_hrdata;
+      @(posedge scan_clk);
+      scan_access_edges++;
+      if (ready || scan_access_edges == 64)
+        break;
+      #(1.0);
+    end
+    if (!ready)
+      fail($sformatf("%s in scan mode: no response in 64 scan_clk cycles", name));
+    else if (response)
+      fail($sformatf("%s in scan mode got ERROR", name));
+    if (!ready || response)
+      rdata = 'x;
+  endtask
+
+  // At rate 0xFFFFFFFF the accumulator carries on every edge but one in 2^32, so the count goes
+  // up by one per edge of the clock that really drives it.
+  function automatic void check_scan_advance(string span, logic [31:0] from, logic [31:0] to,
+                                             longint scan_edges, longint ts_edges);
+    if (^{from, to} === 1'bx)
+      fail($sformatf("TS_NOW %s in scan mode not read", span));
+    else if (to - from != 32'(scan_edges))
+      fail($sformatf("TS_NOW advanced by %0d %s in scan mode, expected %0d for %0d scan_clk edges (%0d ts_clk edges)",
+                     to - from, span, scan_edges, scan_edges, ts_edges));
+  endfunction
+
+  task automatic scan_timestamp();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    longint first_edge;
+    longint second_edge;
+    longint third_edge;
+    longint first_ts_edge;
+    longint second_ts_edge;
+    longint third_ts_edge;
+    int first_latency;
+    int polls;
+    scan_step = 1;
+    scan_watch = 1;
+
+    // rate over the host port on scan_clk
+    scan_host_access(1, ADDR_TS_RATE, 32'hffffffff, value);
+    scan_host_access(0, ADDR_TS_RATE, 0, value);
+    if (value !== 32'hffffffff)
+      fail($sformatf("TS_RATE reads %08h in scan mode after a write of ffffffff", value));
+
+    // The rate handshake and 4 consistent samples take a few tens of edges, far less than the
+    // 20 reads allowed here.
+    polls = 0;
+    do begin
+      scan_host_access(0, ADDR_STATUS, 0, value);
+      polls++;
+    end while (value[0] !== 1'b1 && polls < 20);
+    if (value[0] !== 1'b1)
+      fail("timestamp not valid after 20 STATUS reads in scan mode");
+
+    // clear any earlier fall
+    scan_host_access(1, ADDR_IRQ_STATUS, 32'(1) << IRQ_TIMESTAMP, value);
+
+    // A core access waits until the four-phase handshake of the one before it is idle again,
+    // which takes about six edges. We leave 8 idle edges before each timed read, so that all of
+    // them take equally long and sample the count at the same distance from their address edge.
+    repeat (8)
+      @(posedge scan_clk);
+    scan_host_access(0, ADDR_TS_NOW, 0, first);
+    first_edge = scan_access_edge;
+    first_ts_edge = scan_access_ts_edge;
+    first_latency = scan_access_edges;
+    repeat (8)
+      @(posedge scan_clk);
+    scan_host_access(0, ADDR_TS_NOW, 0, second);
+    second_edge = scan_access_edge;
+    second_ts_edge = scan_access_ts_edge;
+    if (scan_access_edges != first_latency)
+      fail($sformatf("TS_NOW reads in scan mode took %0d and %0d scan_clk edges", first_latency, scan_access_edges));
+    check_scan_advance("between two reads", first, second, second_edge - first_edge, second_ts_edge - first_ts_edge);
+
+    // scan_clk stopped for 200 ns, 25 ts_clk cycles
+    scan_clk_held = 1;
+    wait_ns(200.0);
+    scan_clk_held = 0;
+    repeat (8)
+      @(posedge scan_clk);
+    scan_host_access(0, ADDR_TS_NOW, 0, third);
+    third_edge = scan_access_edge;
+    third_ts_edge = scan_access_ts_edge;
+    if (scan_access_edges != first_latency)
+      fail($sformatf("TS_NOW reads in scan mode took %0d and %0d scan_clk edges", first_latency, scan_access_edges));
+    check_scan_advance("across a scan_clk stop", second, third, third_edge - second_edge, third_ts_edge - second_ts_edge);
+
+    // still valid, and no fall on the way
+    scan_host_access(0, ADDR_STATUS, 0, value);
+    if (value[0] !== 1'b1)
+      fail("timestamp invalid in scan mode after scan_clk stopped");
+    scan_host_access(0, ADDR_IRQ_STATUS, 0, value);
+    if (value[IRQ_TIMESTAMP] !== 1'b0)
+      fail("IRQ_STATUS shows the timestamp falling invalid in scan mode");
+    $display("scan mode: TS_NOW %0d, %0d, %0d at scan_clk edges %0d, %0d, %0d and ts_clk edges %0d, %0d, %0d",
+             first, second, third, first_edge, second_edge, third_edge, first_ts_edge, second_ts_edge, third_ts_edge);
+    scan_watch = 0;
+    scan_step = 0;
+  endtask
+
+  // ------------------------------------------------------------------
   // host accesses meeting packets, registers and error responses
 
   task automatic test_host_meet();
@@ -2466,6 +2635,8 @@ module pws_tb;
     int index;
     step("outputs follow scan_clk alone in scan mode");
     scan_clocking();
+    step("the timestamp counts scan_clk edges alone in scan mode");
+    scan_timestamp();
     start_run();
 
     step("registers");
