@@ -6,7 +6,7 @@ independently of its authors and with only the specification's limits and
 the plan as input. Every finding comes with a concrete failing case.
 DR-01 to DR-20 come from the first review and DR-21 to DR-25 from the
 second, which was made after the first round of fixes. DR-26 was found by
-measurement after the RTL was written. The fix column gives
+measurement and DR-27 by a testbench step after the RTL was written. The fix column gives
 the design as it now stands in the specification, so a later finding can
 change the fix of an earlier one.
 
@@ -263,3 +263,19 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
      - 128 and 256-byte outgoing payloads while refilled one incoming packet
        at a time and in back-to-back pairs, 8.0 bytes a cycle over 400
        engine packets (testbench run ``engine_rate``)
+   * - DR-27
+     - moderate
+     - A channel is disabled while its engine holds a finished packet that
+       waits for its gap, and the host then writes a new label, sizes and
+       ``pt`` before enabling it. The packet is sent with the old payload
+       under the new label and ``pt``, because the header was built from the
+       channel registers when the packet moved to the send area. A fill
+       whose last read is out lands two cycles after the disabling write and
+       goes out with L and R cleared.
+     - Every header value (label, ``pt``, SSRC, the RTP flag, ``next_hop``,
+       L and R) is taken when the fill ends. L and R come from registers
+       that each admitted payload loads and that a clear leaves, so a fill
+       that lands after the clear keeps the old stream's bits.
+     - channel 0 disabled and enabled again in nine states of its traffic,
+       with and without new settings, beside a running channel (testbench
+       run ``buffer``)

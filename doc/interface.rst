@@ -500,7 +500,11 @@ while it is disabled. Enabling a channel starts it empty and unsynchronized.
 The write of ``CH_CTRL`` that disables a channel, and the one that enables
 it, discard the payloads and filler in its ring, its L and R and its next
 incoming number. Its ``tx_next``, the counters and the segment's own state
-are kept.
+are kept. Packets of the channel that reach the TDM buffer after the disabling
+write are dropped as ``drop_repack``. An engine packet of the channel that is
+being built or waits for its gap at that write either leaves whole, exactly
+as the old settings and the old stream build it, or is discarded without
+using a sequence number or being counted in ``engine_packets``.
 
 .. list-table::
    :header-rows: 1

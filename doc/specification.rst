@@ -448,6 +448,9 @@ largest outgoing packet (256 bytes of payload plus 20 bytes of label entry,
 control word and RTP header, five beats). It builds the label entry, a
 control word with the channel's own sequence number and the latest L and R,
 and the RTP header with the timestamp from the core copy of the counter.
+Every header value is taken from the channel when the fill ends, so a packet
+that waits for its gap after the channel is disabled and rewritten still
+leaves as its old settings built it.
 
 The engine asks for its gap only when the packet in a staging area is
 complete, with every buffer read done. The scheduler then launches a marker

@@ -98,6 +98,11 @@ module pws_repack_engine
   logic [7:0]       ch_r;
   logic [7:0]       ch_ready;
 
+  // L and R of the latest admitted payload, for the control word. A clear leaves them,
+  // because a fill whose last read is out still lands after it and keeps the old stream's bits.
+  logic [7:0]       ch_last_l;
+  logic [7:0]       ch_last_r;
+
   assign channel_enable = ch_enable;
   assign channel_in_units = ch_in_units;
   assign channel_slots = ch_slots;
@@ -399,12 +404,16 @@ module pws_repack_engine
   // header values taken when the fill ends
   logic        fill_done;
   logic        copy;
-  logic [2:0]  fill_channel;
   logic [8:0]  fill_length;
   logic [15:0] fill_seq;
   logic [31:0] fill_time;
   logic        fill_l;
   logic        fill_r;
+  logic [19:0] fill_label;
+  logic [6:0]  fill_pt;
+  logic [31:0] fill_ssrc;
+  logic        fill_rtp;
+  logic [15:0] fill_next_hop;
 
   assign fill_done = land && tag[2].fill_end;
   assign copy = fill_area_full && !send_valid;
@@ -418,12 +427,16 @@ module pws_repack_engine
 
   always_ff @(posedge clk) begin
     if (fill_done) begin
-      fill_channel <= tag[2].channel;
       fill_length <= (ch_rtp[tag[2].channel] ? 9'd20 : 9'd8) + {ch_out_units[tag[2].channel], 3'b000};
       fill_seq <= ch_tx_next[tag[2].channel];
       fill_time <= ts_now;
-      fill_l <= ch_l[tag[2].channel];
-      fill_r <= ch_r[tag[2].channel];
+      fill_l <= ch_last_l[tag[2].channel];
+      fill_r <= ch_last_r[tag[2].channel];
+      fill_label <= ch_label[tag[2].channel];
+      fill_pt <= ch_pt[tag[2].channel];
+      fill_ssrc <= ch_ssrc[tag[2].channel];
+      fill_rtp <= ch_rtp[tag[2].channel];
+      fill_next_hop <= ch_next_hop[tag[2].channel];
     end
   end
 
@@ -439,10 +452,10 @@ module pws_repack_engine
   logic [2:0]    send_left;
   logic [2:0]    send_beat;
 
-  assign label_entry = {ch_label[fill_channel], 3'b000, 1'b1, 8'hff};
+  assign label_entry = {fill_label, 3'b000, 1'b1, 8'hff};
   assign control_word = {4'b0000, fill_l, fill_r, 2'b00, 2'b00, 6'b000000, fill_seq};
-  assign rtp_header = {8'h80, 1'b0, ch_pt[fill_channel], fill_seq, fill_time, ch_ssrc[fill_channel]};
-  assign copy_rtp = ch_rtp[fill_channel];
+  assign rtp_header = {8'h80, 1'b0, fill_pt, fill_seq, fill_time, fill_ssrc};
+  assign copy_rtp = fill_rtp;
   assign length_less = fill_length - 9'd1;
 
   always_comb begin
@@ -480,7 +493,7 @@ module pws_repack_engine
       packet_beats <= length_less[8:6] + 3'd1;
       packet_first <= 1'b1;
       packet_last_bytes <= {1'b0, length_less[5:0]} + 7'd1;
-      packet_meta <= {24'd0, ch_next_hop[fill_channel], 5'd0, fill_length, 4'd0, 6'd0};
+      packet_meta <= {24'd0, fill_next_hop, 5'd0, fill_length, 4'd0, 6'd0};
       packet_rtp <= copy_rtp;
       packet_header <= {label_entry, control_word, rtp_header};
     end else if (packet_shift) begin
@@ -586,6 +599,8 @@ module pws_repack_engine
         ch_available[c] <= '0;
         ch_l[c] <= 1'b0;
         ch_r[c] <= 1'b0;
+        ch_last_l[c] <= 1'b0;
+        ch_last_r[c] <= 1'b0;
         ch_ready[c] <= 1'b0;
       end else begin
         ch_ready[c] <= ch_enable[c] && (ch_out_units[c] != '0) &&
@@ -596,6 +611,8 @@ module pws_repack_engine
           ch_filler_slots[c] <= (ch_filler_slots[c] & ~event_range) | event_filler;
           ch_l[c] <= event_l;
           ch_r[c] <= event_r;
+          ch_last_l[c] <= event_l;
+          ch_last_r[c] <= event_r;
         end
 
         if (emit && fill_end && walk_channel == 3'(c)) begin

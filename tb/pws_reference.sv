@@ -446,7 +446,7 @@ package pws_reference_pkg;
         ch = channels[engine][channel];
         case (address[4:0])
           5'h00: begin
-            if (data[0] && !ch.enable)
+            if (data[0] != ch.enable)
               ch.empty();
             ch.enable = data[0];
             ch.rtp_out = data[1];

@@ -1282,17 +1282,19 @@ module pws_tb;
   // ------------------------------------------------------------------
   // checks at the end of a run
 
+  string counter_names[COUNTERS] = '{"rx_packets", "tx_packets", "drop_malformed", "drop_ttl", "drop_miss",
+                                     "drop_parity", "drop_seq", "drop_repack", "seq_gaps", "repack_packets",
+                                     "engine_packets", "filler_payloads"};
+
   task automatic check_counters();
     logic [31:0] value;
-    string names[COUNTERS] = '{"rx_packets", "tx_packets", "drop_malformed", "drop_ttl", "drop_miss", "drop_parity",
-                               "drop_seq", "drop_repack", "seq_gaps", "repack_packets", "engine_packets", "filler_payloads"};
     for (int i = 0; i < COUNTERS; i++) begin
       ahb_access(0, ADDR_COUNTERS + 20'(4 * i), 0);
       value = host_data;
       if (host_status != HOST_OKAY)
-        fail($sformatf("read of counter %s failed", names[i]));
+        fail($sformatf("read of counter %s failed", counter_names[i]));
       else if (value != model.counters[i])
-        fail($sformatf("counter %s reads %0d, expected %0d", names[i], value, model.counters[i]));
+        fail($sformatf("counter %s reads %0d, expected %0d", counter_names[i], value, model.counters[i]));
     end
   endtask
 
@@ -2058,6 +2060,172 @@ module pws_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // engine channel reconfigured with its packets in flight
+
+  task automatic read_counters(output logic [31:0] values[COUNTERS]);
+    for (int i = 0; i < COUNTERS; i++) begin
+      ahb_access(0, ADDR_COUNTERS + 20'(4 * i), 0);
+      values[i] = host_data;
+      if (host_status != HOST_OKAY)
+        fail($sformatf("read of counter %s failed", counter_names[i]));
+    end
+  endtask
+
+  // Channel 0 of engine 0 carries segment 1. It is disabled when packet cut of a burst of twelve
+  // has entered, plus delay cycles, and enabled again, with a new label and the given sizes when
+  // resize is set. Channel 1 (segment 100) and plain packets of segment 2 run all along. With a
+  // stall, out_ready is held low from packet cut until the new label and sizes are written.
+  task automatic reconfigure_in_flight(int cut, int delay, bit resize, bit stall, int in_units, int out_units,
+                                       int slots);
+    pws_channel victim;
+    pws_packet burst[$];
+    pws_packet last;
+    logic [31:0] ctrl;
+    logic [31:0] value;
+    logic [31:0] now[COUNTERS];
+    logic [19:0] old_label;
+    logic [19:0] new_label;
+    logic [15:0] first_next;
+    logic [15:0] unsent_next;
+    longint disabled_cycle;
+    int stream_before;
+    int in_before;
+    int out_before;
+    int model_admitted;
+    int unsent;
+    int sent;
+    int refused;
+    int engine_seen;
+    longint drops;
+
+    victim = model.channels[0][0];
+    first_next = victim.tx_next;
+    stream_before = victim.stream.size();
+    in_before = victim.in_payload();
+    out_before = victim.out_payload();
+    old_label = victim.out_label;
+    traffic_ids = '{2, 100};
+    traffic_gap_max = 8;
+    traffic_on = 1;
+
+    // L and R are set on the whole burst, so that CH_STATUS shows them if the disable keeps
+    // them. They stay the same throughout, because the model takes them when a payload completes
+    // an engine packet and the slice takes them when the fill ends.
+    for (int k = 0; k < 12; k++) begin
+      burst.push_back(stimulus.tdm_packet(1, 1, 1));
+      send(burst[k], 0);
+    end
+    while (burst[cut].cycle_in == 0)
+      @(posedge core_clk);
+    if (stall)
+      ready_mode = 2;
+    wait_core(delay);
+
+    // The model takes the disable only once the write has completed, so that it admits every
+    // packet of the burst that entered before. The slice admits a first part of those.
+    ctrl = victim.ctrl_word() & ~32'd1;
+    ahb_access(1, ADDR_CHANNELS, ctrl);
+    if (host_status != HOST_OKAY)
+      fail("write of CH_CTRL disabling channel 0 failed");
+    disabled_cycle = core_cycle;
+    model.host_write(ADDR_CHANNELS, ctrl, disabled_cycle, -1);
+    model_admitted = 0;
+    foreach (burst[k])
+      if (burst[k].cycle_in > 0 && burst[k].cycle_in <= disabled_cycle)
+        model_admitted++;
+
+    // new label and sizes straight away
+    if (resize) begin
+      do
+        new_label = 20'($urandom());
+      while (stimulus.channel_of_label.exists(int'(new_label)));
+      stimulus.channel_of_label[int'(new_label)] = 0;
+      ctrl[22:16] = 7'($urandom());
+      host_write(ADDR_CHANNELS, ctrl);
+      host_write(ADDR_CHANNELS + 'h04, {12'b0, new_label});
+      host_write(ADDR_CHANNELS + 'h0C, {3'b0, 5'(slots), 8'd0, 2'b0, 6'(out_units), 8'(in_units)});
+    end
+    ready_mode = 0;
+
+    // packets of the disabled channel
+    send(stimulus.tdm_packet(1, 1, 1), 0);
+    last = stimulus.tdm_packet(1, 0, 1);
+    send(last, 4);
+    while (last.cycle_in == 0)
+      @(posedge core_clk);
+    wait_core(200);
+
+    // The old engine packets that left have matched the model's first ones exactly, with their old
+    // label, L and R. The others must never leave, and they take neither a number nor a count.
+    unsent = victim.built.size();
+    unsent_next = unsent > 0 ? {victim.built[0].data[6], victim.built[0].data[7]} : victim.tx_next;
+    sent = seq_steps(first_next, unsent_next, victim.seq_full);
+    victim.built.delete();
+    victim.tx_next = unsent_next;
+    model.counters[ENGINE_PACKETS] -= 32'(unsent);
+    if (seen_engine.exists(0) && seen_engine[0].size() > 0) begin
+      fail($sformatf("%0d engine packets of channel 0 left after the disable beyond what its stream could build",
+                     seen_engine[0].size()));
+      seen_engine[0].delete();
+    end
+    if (resize)
+      stimulus.channel_of_label.delete(int'(old_label));
+
+    // disabled and empty, tx_next kept
+    host_check(ADDR_CHANNELS);
+    host_check(ADDR_CHANNELS + 'h18);
+    host_read(ADDR_CHANNELS + 'h14, value);
+    if (value[15:0] != unsent_next)
+      fail($sformatf("tx_next of channel 0 reads %0d after the disable, expected %0d with %0d engine packets sent and %0d discarded",
+                     value[15:0], unsent_next, sent, unsent));
+
+    // enable, then a new stream three numbers on
+    host_write(ADDR_CHANNELS, ctrl | 1);
+    host_check(ADDR_CHANNELS + 'h18);
+    host_read(ADDR_CHANNELS + 'h14, value);
+    if (value[15:0] != unsent_next)
+      fail($sformatf("tx_next of channel 0 reads %0d after the enable, expected %0d", value[15:0], unsent_next));
+    stimulus.segments[1].seq += 16'd3;
+    for (int k = 0; k < 3 * victim.out_payload() / victim.in_payload(); k++)
+      send(stimulus.tdm_packet(1), 8);
+    traffic_on = 0;
+    drain();
+    host_check(ADDR_CHANNELS + 'h14);
+    host_check(ADDR_CHANNELS + 'h18);
+
+    // counters, the refused packets moved to drop_repack
+    read_counters(now);
+    refused = int'(model.counters[REPACK_PACKETS] - now[REPACK_PACKETS]);
+    if (refused < 0 || refused > model_admitted)
+      fail($sformatf("repack_packets reads %0d, expected %0d less up to %0d refused at the disable",
+                     now[REPACK_PACKETS], model.counters[REPACK_PACKETS], model_admitted));
+    else begin
+      model.counters[REPACK_PACKETS] -= 32'(refused);
+      model.counters[DROP_REPACK] += 32'(refused);
+      if (sent * out_before > stream_before + (model_admitted - refused) * in_before)
+        fail($sformatf("channel 0 sent %0d engine packets after %0d of its burst were refused, more than its ring held",
+                       sent, refused));
+    end
+    for (int i = 0; i < COUNTERS; i++)
+      if (now[i] != model.counters[i]) begin
+        fail($sformatf("counter %s reads %0d, expected %0d", counter_names[i], now[i], model.counters[i]));
+        model.counters[i] = now[i];
+      end
+
+    // every packet in counted once
+    engine_seen = 0;
+    foreach (egress_engine[i])
+      engine_seen += egress_engine[i];
+    drops = 0;
+    for (int i = DROP_MALFORMED; i <= DROP_REPACK; i++)
+      drops += now[i];
+    if (longint'(now[RX_PACKETS]) != longint'(now[TX_PACKETS]) - engine_seen + drops + longint'(now[REPACK_PACKETS])
+        || now[ENGINE_PACKETS] != 32'(engine_seen))
+      fail($sformatf("counters do not add up: rx %0d, tx %0d with %0d engine packets seen, drops %0d, admitted %0d, engine %0d",
+                     now[RX_PACKETS], now[TX_PACKETS], engine_seen, drops, now[REPACK_PACKETS], now[ENGINE_PACKETS]));
+  endtask
+
+  // ------------------------------------------------------------------
   // buffer rings: one free slot, 32 to 256 bytes in 9 slots, 18 channels
 
   task automatic test_buffer();
@@ -2139,6 +2307,24 @@ module pws_tb;
       send(stimulus.tdm_packet(1), 0);
     drain();
     host_check(ADDR_CHANNELS + 'h18);
+
+    // The disable lands with the burst still in the pipeline, with the ring full and a fill under
+    // way, with a packet waiting for its gap, and with a fill whose last read is out. tx_next
+    // starts near the end of the sequence space so that it wraps on the way.
+    step("channel 0 disabled and enabled again with its packets in flight, channel 1 running beside it");
+    setup_channel(0, 0, 8, 16, 0, 16, 1, 1, 16'd65531);
+    add_segment(2, 61, 2'd1);
+    reconfigure_in_flight(0, 0, 0, 0, 8, 16, 16);
+    reconfigure_in_flight(4, 0, 0, 0, 8, 16, 16);
+    reconfigure_in_flight(11, 0, 0, 0, 8, 16, 16);
+    reconfigure_in_flight(11, 8, 0, 0, 8, 16, 16);
+    reconfigure_in_flight(11, 20, 0, 0, 8, 16, 16);
+    reconfigure_in_flight(11, 32, 0, 0, 8, 16, 16);
+
+    step("channel 0 given a new label and new sizes right after the disable, out_ready held low meanwhile");
+    reconfigure_in_flight(4, 0, 1, 1, 4, 12, 12);
+    reconfigure_in_flight(11, 8, 1, 1, 8, 16, 12);
+    reconfigure_in_flight(11, 32, 1, 1, 4, 12, 12);
   endtask
 
   // ------------------------------------------------------------------
