@@ -19,13 +19,19 @@ foreach inst [$block getInsts] {
 
 # Setup repair keeps 2 ps in hand for what the new cells' own wires add once routed. Hold repair
 # aims just under zero slack, as at the clock tree, so that it mends the ends that miss and pads
-# no others. The ports keep the 2 ps that port_hold_margin adds.
+# no others, but against 6 ps more hold uncertainty than the SDC's: flat timing of a chip that
+# holds the block has read hold inside a block 4 to 6 ps worse than the block alone. A positive
+# margin would do the same but also pads thousands of ends that the layout tool judges narrow.
+# The ports keep the 2 ps that port_hold_margin adds on top.
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 repair_setup eco -setup_margin 2 {*}$repair_setup_options
+set hold_reserve 6.0
 port_hold_margin
+set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
 repair_hold eco -hold_margin -0.01
 shift_mode
+set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
 repair_hold eco_shift -hold_margin -0.01
 detailed_placement
 check_placement
