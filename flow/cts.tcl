@@ -173,11 +173,27 @@ estimate_parasitics -placement
 # branches tap the gates ahead of it, so the macros run early by that much plus what their
 # shorter branches save. A second cell would take insertion delay past its limit. An SLVT cell
 # took 13 ps off insertion but left label way 1 clocked after the registers (run 17).
+# Where the tree builder gave a tree no single first buffer, a strong one goes at the centre of
+# its loads behind the delay cell: on run 19 the cell drove the ungated tree's two halves
+# across the die, 13 fF in 88 ps, and left those registers 30 ps after the rest.
 proc delay_branch {net masters} {
     set block [ord::get_db_block]
     set driver [$net getFirstOutput]
     set loads [lsearch -all -inline -not [$net getITerms] $driver]
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    if {[llength $loads] > 1} {
+        set x 0
+        set y 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        lappend masters BUFx12f_ASAP7_75t_SL
+    } else {
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+    }
     set input $net
     set index 0
     foreach master $masters {
