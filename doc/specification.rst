@@ -984,6 +984,12 @@ the mean clock arrival, except that of ``ts_sync``, which counts from the
 ``ts_clk`` pin. There are no multicycle paths, and no false path within a
 clock domain.
 
+The last hold repair, on the routed block, works against 14 ps of hold
+uncertainty in place of the SDC's 8, so that every end keeps about 6 ps of
+hold at FF beyond what the block's own sign-off asks. Flat timing of a chip
+that holds the block has read hold inside a block 4 to 6 ps worse than the
+block alone, and the reserve is meant for that.
+
 Every exception has its reason:
 
 .. list-table::

@@ -129,6 +129,21 @@ at SS, that path included, so the path was not changed.
      - 41.2
      - 1.16%
 
+   * - 19a
+     - engine header fix, hold reserve of 6 ps at the ECO stage
+     - +3.2
+     - +5.8
+     - 395.9
+     - 75.1
+     - not kept
+   * - 19
+     - as 19a, strong first buffer behind a delay cell with several loads
+     - +10.9
+     - +6.4
+     - 361.4
+     - 38.4
+     - 1.59%
+
 The figures are the flow's own, from its final report on the routed and
 extracted layout, in ps. Every run routed with no overflow and no router
 marker. On run 16 every target script met its limit (skew 43.0 ps,
@@ -204,3 +219,44 @@ record check included. Excerpt of the second run's log:
 The scan shift simulation passed on all 18 chains of the routed netlist, and
 the equivalence proof of the routed netlist passed. The target fails only on
 the four runs kept as listed misses.
+
+Run 19
+------
+
+Run 19 carries the engine's header fix (record Channel reconfiguration with
+traffic in flight), which adds 89 registers and changes synthesis all over
+the flat netlist (76,445 cells against 76,602), and one flow change: the
+ECO stage repairs hold against 6 ps more hold uncertainty than the SDC's.
+Flat timing of a chip has read hold inside a block 4 to 6 ps worse than the
+block alone, and run 18 left 3.9 ps at FF inside the block. On run 18's
+routed layout the reserve cost 247 buffers and no setup, and FF hold went
+from 3.9 to 5.8 ps. A positive ``-hold_margin`` was tried first on the same
+layout and not kept. The layout tool then also pads every end that it judges
+narrow, which added 4,282 buffers, took hold buffers to 2.75% of cell area
+and left setup at -9.1 ps.
+
+The first layout of the new netlist (run 19a) missed insertion delay:
+
+::
+
+  TARGET core_clk_insertion 395.89 ps (at most 380) MISSED
+  latest u_egress.egress_valid$_DFF_PN0_/CLK, 422.1 ps with the late derate
+
+The tree builder had given the ungated register tree no single first buffer,
+so the delay cell that the tree stage puts at the head of every register
+tree drove the tree's two halves itself, across the die:
+
+::
+
+  Fanout    Cap   Slew  Delay   Time   Description
+       1   14.5   16.1   20.5  226.5 ^ core_clk_free_buffer/Y (BUFx16f_ASAP7_75t_SL)
+       2   13.3  106.4   88.1  314.6 ^ core_clk_free_delay_0/Y (BUFx2_ASAP7_75t_R)
+       1    1.2   17.3   43.1  357.7 ^ clkbuf_1_1_0_core_clk_free/Y (BUFx8_ASAP7_75t_SL)
+
+On run 18 the same cell drove one BUFx12f beside it in 48 ps. The other nine
+register trees of run 19a have a single first buffer, as before. Where a
+tree has several, the tree stage now puts a BUFx12f at the centre of them
+behind the delay cell, which gives the ungated tree the shape that it had
+on run 18. Run 19 routed with insertion at 361.4 ps, and every target script
+met its limit: skew 38.4 ps, offsets up to 76.7 ps, Gray bus 99.4 and
+50.8 ps, hold buffers 1.59%, SLVT 1.76% and idle power 4.15%.

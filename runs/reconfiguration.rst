@@ -50,8 +50,9 @@ The engine now takes every header value (label, ``pt``, SSRC, the RTP flag,
 ``next_hop``, L and R) when the fill ends, and L and R come from two
 registers per channel that each admitted payload loads and a clear leaves.
 The status bits that ``CH_STATUS`` reads are still cleared. This is DR-27 of
-the design review. Synthesis adds 92 flops to the engine (76 header bits and
-16 L and R bits), and the register that held the fill's channel is gone.
+the design review. The engine gains 92 flops (76 header bits and 16 L and R
+bits) and loses the three that held the fill's channel, and synthesis gives
+29,309 registers against 29,220.
 
 =============================== ================ ================
 run                             before           after
