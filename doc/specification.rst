@@ -709,14 +709,19 @@ netlist checks the stitching.
 While ``scan_mode`` is 1, every flop of the three trees is clocked by the
 rising edge of ``scan_clk`` alone, and ``core_clk``, ``hclk`` and ``ts_clk``
 have no effect, so every output changes only after a rising ``scan_clk``
-edge. The ``host_meet`` run checks this at the core and host ports with the
-functional clocks still running. The ``ts_clk`` domain has no port, so the
-same run reads ``TS_NOW`` over the host port in scan mode with ``TS_RATE`` at
-0xFFFFFFFF, which makes the count step once per edge of the clock that drives
-it. With ``ts_clk`` at 125 MHz and ``scan_clk`` at 100 MHz, and across a stop
-of ``scan_clk``, the count must follow the ``scan_clk`` edges alone. Capture
-with ``scan_mode`` at 1 and ``scan_en`` at 0 is not used by the slice's test
-and is not specified.
+edge. The ``host_meet`` run checks this at the core and host ports in shift
+(``scan_en`` at 1) with the functional clocks still running.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0 (capture) the slice works as in
+functional operation, except that ``scan_clk`` clocks all three domains and
+the reset pins have no effect. The ``ts_clk`` domain has no port, so the same
+run powers the slice up, enters capture and reads ``TS_NOW`` over the host
+port with ``TS_RATE`` at 0xFFFFFFFF, which makes the count step once per edge
+of the clock that drives it. With ``ts_clk`` at 125 MHz and ``scan_clk`` at
+100 MHz, and across a stop of ``scan_clk``, the count must follow the
+``scan_clk`` edges alone. Register accesses need capture, since in shift the
+flops of the netlist form the chains. The slice's test uses capture for
+nothing else.
 
 Floorplan
 ---------
@@ -987,7 +992,7 @@ clock domain.
 The last hold repair, on the routed block, works against 14 ps of hold
 uncertainty in place of the SDC's 8, so that every end keeps about 6 ps of
 hold at FF beyond what the block's own sign-off asks. Flat timing of a chip
-that holds the block has read hold inside a block 4 to 6 ps worse than the
+that holds the block can read hold inside a block 4 to 6 ps worse than the
 block alone, and the reserve is meant for that.
 
 Every exception has its reason:

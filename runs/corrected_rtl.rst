@@ -227,7 +227,7 @@ Run 19 carries the engine's header fix (record Channel reconfiguration with
 traffic in flight), which adds 89 registers and changes synthesis all over
 the flat netlist (76,445 cells against 76,602), and one flow change: the
 ECO stage repairs hold against 6 ps more hold uncertainty than the SDC's.
-Flat timing of a chip has read hold inside a block 4 to 6 ps worse than the
+Flat timing of a chip can read hold inside a block 4 to 6 ps worse than the
 block alone, and run 18 left 3.9 ps at FF inside the block. On run 18's
 routed layout the reserve cost 247 buffers and no setup, and FF hold went
 from 3.9 to 5.8 ps. A positive ``-hold_margin`` was tried first on the same
@@ -260,3 +260,35 @@ behind the delay cell, which gives the ungated tree the shape that it had
 on run 18. Run 19 routed with insertion at 361.4 ps, and every target script
 met its limit: skew 38.4 ps, offsets up to 76.7 ps, Gray bus 99.4 and
 50.8 ps, hold buffers 1.59%, SLVT 1.76% and idle power 4.15%.
+
+Gate simulation in scan mode
+----------------------------
+
+The clean-checkout ``make signoff`` of commit 901a3cf rebuilt run 19 and
+passed 27 of sign-off's 28 checks. Gate simulation of the final netlist
+failed ``host_meet`` with every seed:
+
+::
+
+  FAIL  gatesim      23 of 24 items passed, 2317 s
+  BENCH ERROR 655.0 ns: write of 0x00010 in scan mode got ERROR
+  BENCH ERROR 745.0 ns: TS_RATE reads 00000000 in scan mode after a write of ffffffff
+
+The fault was in the testbench. Its step that reads ``TS_NOW`` in scan mode
+ran straight after the shift step, with ``scan_en`` still at 1. The RTL has
+no scan multiplexers, so there the host port kept working, but the flops of
+the routed netlist shift in that state and the port answered from chain
+data. The step now powers the slice up and enters capture (``scan_mode`` at
+1, ``scan_en`` at 0) before its accesses, and the specification (Test) now
+says what capture does. The RTL bench passes, and with the timestamp tree's
+clock mux held on ``ts_clk`` the step still fails:
+
+::
+
+  BENCH ERROR 3945.0 ns: TS_NOW advanced by 25 between two reads in scan mode, expected 20 for 20 scan_clk edges (25 ts_clk edges)
+
+On the same routed netlist, ``signoff run --only gatesim`` then passed:
+
+::
+
+  PASS  gatesim      24 of 24 items passed, 696 s

@@ -2659,6 +2659,7 @@ module pws_tb;
   // port, which scan_clk clocks too. ts_clk keeps running faster than scan_clk, and scan_clk
   // stops for a while, so a count that followed ts_clk would run ahead of the scan_clk edges. The
   // port watch of the step above stays on, so no output may move while scan_clk stands still.
+  // Register accesses need capture (scan_en low): with scan_en high the netlist's flops shift.
   longint scan_access_edge;
   longint scan_access_ts_edge;
   int scan_access_edges;
@@ -2744,6 +2745,15 @@ module pws_tb;
     longint third_ts_edge;
     int first_latency;
     int polls;
+
+    // Start from a functional power-up, since the shift of the step above leaves the netlist's
+    // flops holding chain data, and enter capture while scan_clk is low.
+    power_up(40, 16, 12);
+    wait_ns(40.0);
+    @(negedge scan_clk);
+    #(1.0);
+    scan_mode = 1;
+    scan_en = 0;
     scan_step = 1;
     scan_watch = 1;
 
