@@ -11,9 +11,9 @@ data that the cells receive.
 Runs
 ----
 
-Every figure here is of run 18 of the run table, the routed layout in ``build/pws_slice/final.odb``
-(SHA-256 ``92460f0f82b5``). The figures of sign-off's power report come from the clean-checkout
-sign-off of commit ``c55d190``, which built the layout again from a clean checkout (its
+Every figure here is of run 19 of the run table, the routed layout in ``build/pws_slice/final.odb``
+(SHA-256 ``2105a7bae7a2``). The figures of sign-off's power report come from the clean-checkout
+sign-off of commit ``5a1321f``, which built the layout again from a clean checkout (its
 ``final.odb`` has the same SHA-256) and ran ``make signoff SIGNOFF_FLAGS=--record`` on it.
 
 .. list-table::
@@ -23,21 +23,21 @@ sign-off of commit ``c55d190``, which built the layout again from a clean checko
    * - run
      - figures
    * - whole sign-off run ``build/pws_slice/signoff_full`` (``report.json``, check ``power``)
-     - run 18: power of the whole workload run, and each instance's power in
+     - run 19: power of the whole workload run, and each instance's power in
        ``power/instances.tsv``
    * - ``make idle-power``, with the flow's extraction (``final.spef``)
-     - run 18: standard-cell power in the full-load and idle windows
+     - run 19: standard-cell power in the full-load and idle windows
    * - ``make slvt-cells``
-     - run 18: SLVT share of cells
+     - run 19: SLVT share of cells
    * - ``make hold-buffers``
-     - run 18: hold-buffer area, by the stage that added the cells
+     - run 19: hold-buffer area, by the stage that added the cells
 
 Sustained workload
 ------------------
 
 Sign-off simulates the whole workload run on the final netlist (9,139 ns), from reset through table
-set-up, full load and the idle window, and averages the power over all of it. Its total is 111.2 mW
-(1,016 nJ over the run). To the macros' own power from their views it adds the allowance
+set-up, full load and the idle window, and averages the power over all of it. Its total is 111.5 mW
+(1,019 nJ over the run). To the macros' own power from their views it adds the allowance
 of the locked limits, 4 mW for each 2048x39 macro and 6 mW for each 256x128 macro (64 mW in all),
 which the IR analysis uses. The activity comes from a simulation without cell delays, so glitch
 power is left out.
@@ -52,13 +52,13 @@ power is left out.
      - leakage
      - total
    * - standard cells
-     - 15.65
-     - 8.70
+     - 15.77
+     - 8.86
      - 0.12
-     - 24.48
+     - 24.76
    * - macros, from their views (estimate)
      - 20.75
-     - 0.17
+     - 0.16
      - 1.80
      - 22.72
    * - macro allowance (estimate)
@@ -70,12 +70,12 @@ power is left out.
      -
      -
      -
-     - 111.20
+     - 111.48
 
 The rows are split by instance from ``power/instances.tsv``. Their sums are the figures of
-``report.json``: 36.40 mW internal, 8.87 mW switching and 1.93 mW leakage, and 86.72 mW for the
-macros with their allowance (estimate). Of the standard cells' 24.48 mW, 12.45 mW is sequential,
-5.51 mW combinational and 6.52 mW in the clock trees.
+``report.json``: 36.52 mW internal, 9.03 mW switching and 1.93 mW leakage, and 86.72 mW for the
+macros with their allowance (estimate). Of the standard cells' 24.76 mW, 12.46 mW is sequential,
+5.76 mW combinational and 6.54 mW in the clock trees.
 
 Full load and idle
 ------------------
@@ -98,17 +98,17 @@ Only the standard cells count towards the idle limit.
      - clock (mW)
      - standard cells (mW)
    * - full load
-     - 24.607
-     - 11.565
-     - 12.546
-     - 48.718
+     - 24.631
+     - 12.055
+     - 12.534
+     - 49.220
    * - idle
-     - 0.846
-     - 0.281
-     - 0.802
-     - 1.929
+     - 0.845
+     - 0.344
+     - 0.853
+     - 2.042
 
-On run 18 idle standard-cell power is 3.96% of full load, against a limit of 15%. At idle the root
+On run 19 idle standard-cell power is 4.15% of full load, against a limit of 15%. At idle the root
 gates stop every group, and only the ungated branch, the trunk up to the root gates and the small
 ``hclk`` and ``ts_clk`` domains are clocked. The macros draw 45.1 mW at full load and 1.8 mW at idle
 (estimates), which is their leakage.
@@ -130,24 +130,24 @@ the kit's views and are left out, and the tie cells are counted.
      - leakage (uW)
      - share of leakage
    * - RVT
-     - 75,131
-     - 83.0%
-     - 12.7
+     - 73,977
+     - 80.5%
+     - 12.6
      - 10.3%
    * - LVT
-     - 13,835
-     - 15.3%
-     - 16.5
-     - 13.4%
+     - 16,339
+     - 17.8%
+     - 19.5
+     - 15.9%
    * - SLVT
-     - 1,566
-     - 1.73%
-     - 94.5
-     - 76.4%
+     - 1,621
+     - 1.76%
+     - 90.2
+     - 73.8%
    * - standard cells
-     - 90,532
+     - 91,937
      -
-     - 123.8
+     - 122.3
      -
    * - macros (estimate)
      - 14
@@ -155,9 +155,9 @@ the kit's views and are left out, and the tie cells are counted.
      - 1,804.6
      -
 
-On run 18 SLVT cells are 1.73% of cells (1,566 of 90,481 as ``make slvt-cells`` counts them,
+On run 19 SLVT cells are 1.76% of cells (1,621 of 91,886 as ``make slvt-cells`` counts them,
 without the 51 tie cells), against a limit of 25%. Nearly all are buffers of the clock trees and the
-macro branches (1,510 of them drive a clock net of ``final.def``), with 40 rebuffers from repair.
+macro branches (1,521 of them drive a clock net of ``final.def``), with 83 rebuffers from repair.
 They carry about three quarters of the standard-cell leakage, and standard-cell leakage is 0.12 mW,
 about 6% of the idle standard-cell power.
 
@@ -165,8 +165,8 @@ Hold buffers
 ------------
 
 Every stage marks the cells that its hold repair adds with the stage's name. The layout tool's setup
-repair also adds hold buffers where it finds hold misses, and the stage marks those too. On run 18
-the 2,886 marked cells take 194.4 um2, which is 1.16% of the 16,780.1 um2 of standard cells, against
+repair also adds hold buffers where it finds hold misses, and the stage marks those too. On run 19
+the 4,061 marked cells take 270.2 um2, which is 1.59% of the 16,946.3 um2 of standard cells, against
 a limit of under 7%. All of them carry the names that hold repair gives its buffers (``hold<N>``).
 
 .. list-table::
@@ -179,26 +179,27 @@ a limit of under 7%. All of them carry the names that hold repair gives its buff
      - setup repair
      - cells
    * - clock tree
-     - 1,491
-     - 976
-     - 51
-     - 2,518
+     - 1,935
+     - 1,065
+     - 23
+     - 3,023
    * - route
-     - 350
      - 0
-     - 0
-     - 350
+     - 791
+     - 20
+     - 811
    * - ECO
-     - 18
+     - 227
      - 0
      - 0
-     - 18
+     - 227
    * - all
-     - 1,859
-     - 976
-     - 51
-     - 2,886
+     - 2,162
+     - 1,856
+     - 43
+     - 4,061
 
-Most are the smallest delay cells (1,857 of the ``hold<N>`` cells in ``final.def`` are ``HB1xp67``).
-The 2,886 hold buffers draw 0.11 mW of the sustained workload's power (the ``hold<N>`` instances in
-sign-off's ``power/instances.tsv``).
+The ECO stage repairs hold against 14 ps of hold uncertainty in place of the SDC's 8 ps, to keep a
+reserve for flat timing of the chip. Most hold buffers are the smallest delay cells (2,722 of the
+``hold<N>`` cells in ``final.def`` are ``HB1xp67``). The 4,061 hold buffers draw 0.14 mW of the
+sustained workload's power (the ``hold<N>`` instances in sign-off's ``power/instances.tsv``).

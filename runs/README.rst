@@ -201,17 +201,30 @@ cause, the fix and the figures before and after.
      - 0
      - 16,780
      - 90,481
+   * - 19
+     - commit 901a3cf (engine header fix, hold reserve, first buffer behind
+       the delay cell)
+     - routed
+     - +10.9
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 16,946
+     - 91,886
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
 core of 350.4 by 250.3 um from 63.0% starting utilization at 1.4:1. Line
 and branch coverage are 99.4% and 97.6%, so coverage runs in CI from here.
 
-After the freeze the RTL changed three times, each for a failing test or a
+After the freeze the RTL changed four times, each for a failing test or a
 report: the engine's read queue (a refilled engine moved 7.53 bytes a cycle),
-the TDM buffer's admission (a packet dropped with room left) and the scan
-clock muxes (insertion delay 3 ps over its limit in run 12). Run 16 routes
-that RTL, 76,616 synthesized cells.
+the TDM buffer's admission (a packet dropped with room left), the scan clock
+muxes (insertion delay 3 ps over its limit in run 12) and the engine's
+header values (a packet left under a channel's new label after the channel
+was reconfigured). Run 16 routes the first three, 76,616 synthesized cells,
+and run 19 all four, 76,445 synthesized cells.
 
 Records
 -------
@@ -224,4 +237,5 @@ Records
 * `Engine rate at small outgoing payloads <engine_rate.rst>`_
 * `Proofs on surviving mutants <mutants.rst>`_
 * `Buffer admission on a run of one channel's packets <buffer_admission.rst>`_
-* `Layout of the corrected RTL <corrected_rtl.rst>`_ (runs 12 to 18)
+* `Layout of the corrected RTL <corrected_rtl.rst>`_ (runs 12 to 19)
+* `Channel reconfiguration with traffic in flight <reconfiguration.rst>`_

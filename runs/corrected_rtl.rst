@@ -292,3 +292,50 @@ On the same routed netlist, ``signoff run --only gatesim`` then passed:
 ::
 
   PASS  gatesim      24 of 24 items passed, 696 s
+
+The clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit 5a1321f
+then rebuilt the same layout (the same final DEF and database) and passed
+every check that applies. Everything but the listed misses of ``make
+bench-misses`` passed in the project's part of the target:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 56 s
+  PASS  structure    7 of 7 items passed, 69 s
+  PASS  placement    4 of 4 items passed, 70 s
+  PASS  design       14 of 14 items passed, 91 s
+  PASS  grid         7 of 7 items passed, 120 s
+  PASS  equiv        6 of 6 items passed, 169 s
+  PASS  crossings    9 of 9 items passed, 289 s
+  PASS  lvs          7 of 7 items passed, 493 s
+  PASS  coverage     3 of 3 items passed, 663 s
+  PASS  bench        18 of 18 items passed, 830 s
+  PASS  parasitics   3 of 3 items passed, 832 s
+  PASS  electrical   13 of 13 items passed, 833 s
+  PASS  corners      11 of 11 items passed, 839 s
+  PASS  slack        48 of 48 items passed, 839 s
+  PASS  macros       11 of 11 items passed, 885 s
+  PASS  power        6 of 6 items passed, 1372 s
+  PASS  rtl          6 of 6 items passed, 1668 s
+  PASS  ir           2 of 2 items passed, 2394 s
+  PASS  exceptions   3 of 3 items passed, 2465 s
+  PASS  constrained  19 of 19 items passed, 2465 s
+  PASS  clocks       16 of 16 items passed, 2466 s
+  PASS  sdc          23 of 23 items passed, 2471 s
+  PASS  routing      6 of 6 items passed, 2515 s
+  PASS  gatesim      24 of 24 items passed, 2631 s
+  PASS  mutants      2 of 2 items passed, 3232 s
+  PASS  drc          3 of 3 items passed, 3272 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS pws_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  check-route: routed_overflow 0
+  PASS  check-route: routed_drc 0
+  PASS  check-route: routed_unrouted 0
+  PASS  check-route: routed_setup_ss 10.9
+  PASS  check-route: routed_hold_ss 30.2
+  PASS  check-route: routed_setup_ff 159.8
+  PASS  check-route: routed_hold_ff 6.4
+  targets: every target met or pending, and every damaged case missed
+  views-check: the views agree with the block at ss ff
+  bench-misses: 4 listed runs still fail

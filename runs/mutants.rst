@@ -169,3 +169,18 @@ The same change found that ``start_run`` cleared the error count, which let
 an error found before it pass. The line was removed, and every run already
 calls ``start_run`` first. Not checked: the ``ts_clk`` domain has no port
 output, so its scan clocking is not seen, and capture with ``scan_en`` at 0.
+
+The draw of run 19
+------------------
+
+The sign-off of run 19 (commit 5a1321f) draws from the RTL with the engine's
+header fix. It caught 30 of 30 mutants and 19 of 20 in the control draw, and
+coverage stood at 99.4% of lines and 98.4% of branches. The extractor's
+change is again mutant 106 of the control draw and survives, and the proofs
+above cover it unchanged. Mutant 11, ``host_latched`` stuck at 1 in
+``busy_lookup`` (the change that mutant 12 of the frozen draw made), is
+caught by sign-off's run that watches the clock gates at idle, not by the
+design's bench, so the bench alone catches 29 of 30 (96.7%). The change keeps
+the lookup group's root gate open at idle, as described above. The ``ts_clk``
+domain's scan clocking, not checked in the run 18 draw, is now seen through
+``TS_NOW`` read in capture (specification, section Test).
