@@ -339,3 +339,12 @@ bench-misses`` passed in the project's part of the target:
   targets: every target met or pending, and every damaged case missed
   views-check: the views agree with the block at ss ff
   bench-misses: 4 listed runs still fail
+
+A second clean-checkout ``make signoff`` of commit 6cd545a, which adds only
+documents and the record, rebuilt the same final DEF and passed 29 checks,
+the record check among them:
+
+::
+
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF PASS pws_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
