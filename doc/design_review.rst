@@ -6,7 +6,8 @@ independently of its authors and with only the specification's limits and
 the plan as input. Every finding comes with a concrete failing case.
 DR-01 to DR-20 come from the first review and DR-21 to DR-25 from the
 second, which was made after the first round of fixes. DR-26 was found by
-measurement and DR-27 by a testbench step after the RTL was written. The fix column gives
+measurement, DR-27 by a testbench step after the RTL was written and DR-28
+by random runs with short spells of backpressure. The fix column gives
 the design as it now stands in the specification, so a later finding can
 change the fix of an earlier one.
 
@@ -279,3 +280,20 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
      - channel 0 disabled and enabled again in nine states of its traffic,
        with and without new settings, beside a running channel (testbench
        run ``buffer``)
+   * - DR-28
+     - moderate
+     - ``out_ready`` is low at the edge that loads ``in_ready`` for a slot
+       and at the edge that takes the packet's first beat, with the egress
+       fully used and a debt of one beat at the slot. Neither stall is in
+       the registers that the slot decision reads, the packet meets three
+       beats of backlog and leaves at cycle 14 where the interface document
+       promises 11 or 12.
+     - The slot decision also adds the stall at its own edge, taken from
+       ``out_ready`` at the port across the die (50.6 ps of slack at SS in
+       run 20). The stall at the first beat's edge stays unseen, and
+       such a packet leaves at cycle 13. Seeing it would take a port to
+       port path from ``out_ready`` to ``in_ready`` with about 90 ps for
+       350 um, so it is not built, and the case stays a listed miss.
+     - random seeds 115 and 132 and seed 7 with spells of 1 to 4 cycles,
+       which left at 13 and 14 before (sign-off's extra bench); the
+       remaining cycle 13 in ``make bench-misses``

@@ -270,6 +270,19 @@ following slots free for the engine packet. Without the extra beat, the
 engine packet used up the one beat of slack that the rule keeps for a
 packet that grows, and the next plain packet left at cycle 13.
 
+The decision for a slot is made in the cycle before it and registered into
+``in_ready``. It adds two stalls to the debt that the register does not hold
+yet: the one at the last edge, from a flop beside the egress register, and
+the one at the coming edge, from ``out_ready`` itself. The second is a path
+from the port at the east edge to the ``in_ready`` register at the west
+edge, within the port's 330 ps budget. A stall at the edge that takes the
+first beat is seen by no register ahead of ``in_ready``, so a packet whose
+first beat transfers in a cycle in which ``out_ready`` is low can meet one
+beat of backlog more and leave at cycle 13. Only a path from ``out_ready``
+to ``in_ready`` within one cycle, port to port across the die, would see it.
+With both budgets it would have about 90 ps for some 350 um, so it is not
+built, and the interface document's cycle 12 is missed in that case.
+
 A slot is withheld only while the debt is over one beat. The egress can then
 run at most one beat behind, so a plain packet leaves one cycle late at most,
 and only when the packet ahead of it grew. Withholding at any debt would keep
@@ -338,8 +351,8 @@ four bytes is done in S10, carrying four bytes into the next beat, which may
 add a beat at the end of the packet.
 
 Every egress port is driven straight from the egress register at the east
-edge. ``out_ready`` reaches only that register's hold select and a few
-control flops. The queue behind it (two entries and a skid register) runs
+edge. ``out_ready`` reaches only that register's hold select, a few
+control flops and the scheduler's slot decision. The queue behind it (two entries and a skid register) runs
 on registered state, so the beats already on their way when a stall is seen
 have a place, and there is no global stall. The FIFO absorbs the
 backpressure.

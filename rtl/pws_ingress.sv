@@ -3,6 +3,8 @@
 // gives the slot to an engine marker, the host slot or a first beat, in that order, and a first
 // beat gets in_ready only when the FIFO has room and the egress debt is at most one beat at the
 // slot. The debt is charged in the cycle after a start, from the ingress register.
+// out_ready reaches the slot decision straight from the port, so that a stall at the edge that
+// grants a slot is counted in the debt it is judged on.
 module pws_ingress
   import pws_pkg::*;
 (
@@ -24,6 +26,7 @@ module pws_ingress
   input  logic [2:0]    gap_beats,
   output logic          gap_ack,
   input  logic          egress_stall,
+  input  logic          egress_stall_now,
   input  logic          mu_host_req,
   input  logic          mu_host_done,
 
@@ -148,8 +151,11 @@ module pws_ingress
     end
   end
 
+  // egress_stall_now is the stall at the edge that loads in_ready, which the debt only counts
+  // a cycle later. Without it, a packet that entered just after a dip of out_ready found a
+  // backlog of three beats and left at cycle 14.
   assign debt_high = (debt[8:2] != 7'd0) | charge_large |
-                     ({1'b0, debt[1:0]} + {1'b0, charge_low} + {2'd0, egress_stall} > 3'd3);
+                     ({2'd0, debt[1:0]} + {2'd0, charge_low} + {3'd0, egress_stall} + {3'd0, egress_stall_now} > 4'd3);
 
   // FIFO room for the beats that can still arrive, which are the one in the ingress register,
   // the one transferring now and the one that in_ready would admit next. The slot decision

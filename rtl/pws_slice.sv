@@ -154,6 +154,7 @@ module pws_slice
   logic         rp_eop;
   descriptor_t  rp_desc;
   logic         egress_stall;
+  logic         egress_stall_now;
   logic         eng_valid;
   logic [511:0] eng_data;
   logic [6:0]   eng_bytes;
@@ -281,6 +282,7 @@ module pws_slice
     .gap_beats(gap_beats),
     .gap_ack(gap_ack),
     .egress_stall(egress_stall),
+    .egress_stall_now(egress_stall_now),
     .mu_host_req(mu_host_req),
     .mu_host_done(mu_host_done),
     .slot_phase(slot_phase),
@@ -443,6 +445,9 @@ module pws_slice
     .head_pop(head_pop),
     .busy_fifo(busy_fifo)
   );
+
+  // stall at the coming edge, from the east edge to the slot decision at the west edge
+  assign egress_stall_now = out_valid & ~out_ready;
 
   pws_egress u_egress (
     .core_clk_root(core_clk_root),

@@ -123,8 +123,10 @@ names = ["ahb_htrans[0]", "in_meta[24]", "in_meta[25]", "in_meta[26]", "in_meta[
 reason = "in_meta bits 39:24 are reserved and ignored on ingress (interface document, section Ingress); the host port only needs htrans bit 1 to tell an active transfer, since it treats NONSEQ and SEQ alike"
 
 # Clock gates at idle. The run watches every clock gate cell, which the design's own bench may
-# not reach into, so it is a bench of its own.
+# not reach into, so it is a bench of its own. The random runs are packets that enter just
+# after a dip of out_ready, which left at 14 cycles before the slot decision saw the stall at
+# its own edge.
 [[extra_bench]]
 top = "pws_tb"
 files = ["tb/pws_reference.sv", "tb/pws_gate_watch.sv", "tb/pws_tb.sv"]
-plusargs = ["+test=idle_clocks"]
+plusargs = ["+test=idle_clocks", "+test=random +seed=115", "+test=random +seed=132", "+test=random +seed=7 +spell_max=4"]

@@ -48,11 +48,11 @@ bench: $(BENCH_OBJ)/pws_tb
 
 # Runs that fail, kept as open items. Sign-off's bench (design.json) takes at most twelve runs,
 # and one failing run there stops its coverage and mutant checks, so these run here instead:
-# the engine rate at 8-byte outgoing payloads, two random seeds on which a plain packet that
-# enters just after backpressure leaves at 13 and 14 cycles, and the random run with spells of
-# backpressure of 1 to 4 cycles, where that happens often. The target prints each verdict and
-# fails while any run fails.
-BENCH_MISSES = +test=engine_small,+test=random +seed=115,+test=random +seed=132,+test=random +seed=7 +spell_max=4
+# the engine rate at 8-byte outgoing payloads, and two runs in which a plain packet whose first
+# beat transfers at an edge where out_ready is low leaves at 13 cycles (random traffic with
+# spells of backpressure of 1 to 4 cycles, and line-rate traffic with one-cycle dips). The
+# target prints each verdict and fails while any run fails.
+BENCH_MISSES = +test=engine_small,+test=random +seed=73 +spell_max=4,+test=line_rate +seed=1 +dip_percent=20 +spell_max=1
 bench-misses: $(BENCH_OBJ)/pws_tb
 	@mkdir -p $(BENCH_LOGS)
 	@failed=0; \
