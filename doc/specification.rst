@@ -272,10 +272,14 @@ packet that grows, and the next plain packet left at cycle 13.
 
 The decision for a slot is made in the cycle before it and registered into
 ``in_ready``. It adds two stalls to the debt that the register does not hold
-yet: the one at the last edge, from a flop beside the egress register, and
-the one at the coming edge, from ``out_ready`` itself. The second is a path
-from the port at the east edge to the ``in_ready`` register at the west
-edge, within the port's 330 ps budget. A stall at the edge that takes the
+yet: the one at the last edge, from the ``egress_stall`` flop, and the one at
+the coming edge, ``out_valid & ~out_ready`` taken from the ports. The second
+runs from the ``out_ready`` pin at the east edge to the scheduler's
+registers (``in_ready``, the marker and host slots) within the port's
+330 ps budget. The placer therefore pulls ``egress_valid`` and
+``egress_stall`` towards the scheduler (to about 120 to 150 um from the
+west edge in run 20), and ``out_valid`` crosses the rest of the die within
+its output budget. A stall at the edge that takes the
 first beat is seen by no register ahead of ``in_ready``, so a packet whose
 first beat transfers in a cycle in which ``out_ready`` is low can meet one
 beat of backlog more and leave at cycle 13. Only a path from ``out_ready``
@@ -285,7 +289,9 @@ built, and the interface document's cycle 12 is missed in that case.
 
 A slot is withheld only while the debt is over one beat. The egress can then
 run at most one beat behind, so a plain packet leaves one cycle late at most,
-and only when the packet ahead of it grew. Withholding at any debt would keep
+and only when the packet ahead of it grew. The unseen stall above adds one
+more beat, so a packet whose first beat transfers while ``out_ready`` is low
+can leave two cycles late. Withholding at any debt would keep
 the latency fixed, but it costs line rate for one band of lengths. Two cases
 show the arithmetic.
 
@@ -350,12 +356,14 @@ replaced, TTL decremented) and control word in S9. The insert or strip of
 four bytes is done in S10, carrying four bytes into the next beat, which may
 add a beat at the end of the packet.
 
-Every egress port is driven straight from the egress register at the east
-edge. ``out_ready`` reaches only that register's hold select, a few
-control flops and the scheduler's slot decision. The queue behind it (two entries and a skid register) runs
-on registered state, so the beats already on their way when a stall is seen
-have a place, and there is no global stall. The FIFO absorbs the
-backpressure.
+Every egress port is driven straight from the egress register. Its data
+bits sit at the east edge, and its control bits (``out_valid``, ``out_sop``,
+``out_eop``) nearer the middle, because they also feed the counters and the
+scheduler. ``out_ready`` reaches only the egress register's hold select, a
+few control flops and the scheduler's slot decision. The queue behind it
+(two entries and a skid register) runs on registered state, so the beats
+already on their way when a stall is seen have a place, and there is no
+global stall. The FIFO absorbs the backpressure.
 
 Segment-context stage
 ---------------------

@@ -39,15 +39,25 @@ proc chain_flops {chain visited} {
     return $flops
 }
 
-# the buffer input on a net that leads, through buffers and inverter pairs alone, to a scan output port
+# The buffer input from which buffers and inverter pairs lead to a scan output port and to
+# nothing else. Repair can put one buffer in front of both the port's buffer and functional
+# loads, and that buffer must stay on its flop: moving it to the new last flop moved those loads
+# too (count_tx's readers went to a context register in a trial layout).
 proc scan_out_pin {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} continue
         set next [[[$iterm getInst] findITerm Y] getNet]
+        set loads [llength [$next getITerms]]
         foreach bterm [$next getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { return $iterm }
+            if {[string match scan_out* [$bterm getName]]} {
+                if {$loads > 1} { error "scan: [$bterm getName] shares its net with other loads" }
+                return $iterm
+            }
         }
-        if {[scan_out_pin $next] ne ""} { return $iterm }
+        set deeper [scan_out_pin $next]
+        if {$deeper eq ""} continue
+        if {$loads == 2 && [llength [$next getBTerms]] == 0} { return $iterm }
+        return $deeper
     }
     return ""
 }
