@@ -7,7 +7,11 @@ the plan as input. Every finding comes with a concrete failing case.
 DR-01 to DR-20 come from the first review and DR-21 to DR-25 from the
 second, which was made after the first round of fixes. DR-26 was found by
 measurement, DR-27 by a testbench step after the RTL was written and DR-28
-by random runs with short spells of backpressure. The fix column gives
+by random runs with short spells of backpressure. The fix of DR-28 changes
+the scheduler, so it was reviewed in the same way before its layout was
+signed off. That review found the plan's latency paragraph still claiming
+one late cycle at most, and its description of where the new path runs
+wrong. Both are corrected in the specification. The fix column gives
 the design as it now stands in the specification, so a later finding can
 change the fix of an earlier one.
 
@@ -289,7 +293,7 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
        beats of backlog and leaves at cycle 14 where the interface document
        promises 11 or 12.
      - The slot decision also adds the stall at its own edge, taken from
-       ``out_ready`` at the port across the die (50.6 ps of slack at SS in
+       ``out_ready`` at the port across the die (40.5 ps of slack at SS in
        run 20). The stall at the first beat's edge stays unseen, and
        such a packet leaves at cycle 13. Seeing it would take a port to
        port path from ``out_ready`` to ``in_ready`` with about 90 ps for

@@ -9,11 +9,11 @@ signals with each other.
 
 Figures that follow the layout are marked with the run that made them, and
 each names the command that gives it again. The block's own figures come from
-run 19 of the run table (``runs/README.rst``), the routed layout in
+run 20 of the run table (``runs/README.rst``), the routed layout in
 ``build/pws_slice/final.odb``. The sign-off figures (IR drop, sign-off's mean
-clock arrival and the least hold slacks) are of run 19 too. They come from
+clock arrival and the least hold slacks) are of run 20 too. They come from
 the whole sign-off run that ``make signoff SIGNOFF_FLAGS=--record`` made from
-a clean checkout of commit 5a1321f, which rebuilt the same layout, and its
+a clean checkout of commit 895804f, which rebuilt the same layout, and its
 reports are in ``build/pws_slice/signoff_full/``.
 
 Views
@@ -69,12 +69,12 @@ as a macro by its LEF and Liberty alone, both with the same clocks and port
 delays, and compares every port. It fails on a difference over 10 ps, on a
 port missing from either view, and on a report that it cannot read.
 ``make views-check-bad`` shows that it fails on a view with one slowed arc, on
-an abstract without one pin and on a garbled report. On run 19 every ``in_*``,
-``out_*``, ``ahb_*``, ``ts_sync`` and scan port agreed within 0.9 ps at SS and
+an abstract without one pin and on a garbled report. On run 20 every ``in_*``,
+``out_*``, ``ahb_*``, ``ts_sync`` and scan port agreed within 1.4 ps at SS and
 0.6 ps at FF. The resets are the exception. The block bounds them by one
 period from the pin without clock latency, and the views turn that bound into
 a check against the clock pin, which credits the clock tree. The views
-therefore give the resets 293 ps (SS) and 189 ps (FF) more slack than the
+therefore give the resets 300 ps (SS) and 192 ps (FF) more slack than the
 block has. The top should treat the resets as asynchronous, as described
 below, and not rely on those arcs.
 
@@ -119,18 +119,18 @@ the sustained workload and 4 mW for each 2048x39 macro and 6 mW for each
 256x128 macro (64 mW along the north row). It feeds each rail over all 33 of
 its M9 straps, because the configuration names no feed points, so its figure
 is the block's own drop from its pins to the cells. The clean-checkout
-sign-off of run 19 read 4.33 mV (0.62%) on VDD and 5.195 mV (0.74%) on VSS
-(``ir/VDD.log``, ``ir/VSS.log``). The worst VDD drop is at the north edge, at
-the inverter ``u_lookup.u_way[3]._143_`` beside lookup way 3 (107.811,
-247.59 um). The worst VSS drop is at the clock-tree buffer
-``clkbuf_4_1__f_core_clk_root`` at the south edge, near the middle of the core
-(172.044, 4.32 um). The specification plans bumps
+sign-off of run 20 read 4.81 mV (0.69%) on VDD and 4.31 mV (0.62%) on VSS
+(``ir/VDD.log``, ``ir/VSS.log``). Both worst drops are at the south edge, near
+the middle of the core. On VDD it is at the clock-tree buffer
+``clkbuf_4_1__f_core_clk_root`` (172.26, 4.05 um). On VSS it is right beside
+that, at ``u_context.u_mutable[0].u_macro_clock_buffer_0``, a buffer of the
+clock branch to that SRAM (172.26, 3.78 um). The specification plans bumps
 50 um apart on the mesh, and that pitch has not been analysed.
 
 The drops of the two levels add. The specification allows 3% of the supply
 on each rail from the bump to the cells, and planned 2% of it for the block
-and 1% for the top. On run 19 the block takes 0.62% on VDD and 0.74% on VSS,
-so the top has 2.38% and 2.26% for its drop between a bump and the block's M9
+and 1% for the top. On run 20 the block takes 0.69% on VDD and 0.62% on VSS,
+so the top has 2.31% and 2.38% for its drop between a bump and the block's M9
 straps. A bump plan that feeds a copy from fewer points than its M9 straps, or
 feeds two copies from one bump, adds drop inside the block as well, which
 needs a new analysis of the block with the bump sites as feed points.
@@ -143,7 +143,7 @@ and the root clock gates placed beside the pin, and reaches the registers
 through trunks on M6 and M7. ``hclk`` and ``ts_clk`` are asynchronous to it
 and feed small trees near their pins. ``scan_clk`` is used only in shift.
 
-.. list-table:: Register clock arrival from an ideal edge at the pin, run 19
+.. list-table:: Register clock arrival from an ideal edge at the pin, run 20
    :header-rows: 1
    :widths: 14 10 14 12 14 12 24
 
@@ -156,63 +156,63 @@ and feed small trees near their pins. ``scan_clk`` is used only in shift.
      - timing view, ps
    * - ``core_clk``
      - SS
-     - 313.1
-     - 331.8
-     - 351.5
-     - 38.4
-     - 248.7 to 359.7
+     - 310.1
+     - 326.7
+     - 348.2
+     - 38.1
+     - 250.2 to 356.8
    * - ``core_clk``
      - FF
-     - 205.0
-     - 218.1
-     - 234.0
-     - 29.0
-     - 172.1 to 238.4
+     - 199.2
+     - 212.9
+     - 231.0
+     - 31.8
+     - 171.0 to 235.4
    * - ``hclk``
      - SS
-     - 311.1
-     - 314.4
-     - 321.9
-     - 10.8
-     - 305.4 to 326.8
+     - 316.2
+     - 318.4
+     - 319.7
+     - 3.5
+     - 310.8 to 325.4
    * - ``hclk``
      - FF
-     - 197.8
-     - 200.5
-     - 207.5
-     - 9.7
-     - 195.2 to 210.0
+     - 203.8
+     - 205.6
+     - 207.3
+     - 3.5
+     - 201.0 to 210.1
    * - ``ts_clk``
      - SS
-     - 337.9
-     - 338.7
-     - 339.3
-     - 1.4
-     - 331.6 to 345.1
+     - 331.1
+     - 332.3
+     - 333.7
+     - 2.6
+     - 325.1 to 339.4
    * - ``ts_clk``
      - FF
-     - 210.5
-     - 211.4
-     - 212.4
-     - 1.9
-     - 207.7 to 215.0
+     - 207.1
+     - 208.5
+     - 210.1
+     - 3.0
+     - 204.4 to 212.7
 
 The arrivals are those of the registers, from ``make views-check``
 (``build/views_check/block_*_clocks.tsv``). The last column is the timing
 views' rising ``min_clock_tree_path`` and ``max_clock_tree_path`` at zero
 input slew. These include the SRAM macros, which the tree clocks early on
-purpose. On run 19 every macro is clocked 28.6 to 76.7 ps before the
+purpose. On run 20 every macro is clocked 33.9 to 70.6 ps before the
 registers' mean at SS (``make clock-offsets``). The `offset table
 <clock_offsets.rst>`_ gives each macro's offset at SS and FF and what it buys.
-At FF every macro is early as well, from 1.6 ps (``u_lookup.u_way[0]``) to
-42.3 ps, and every macro keeps at least 10.5 ps of hold slack as built.
+At FF every macro is early as well, from 6.6 ps (``u_lookup.u_way[0]``) to
+38.7 ps, and every macro keeps at least 10.2 ps of hold slack as built.
 
-The ``BUFx4`` driver that the block's SDC puts on the pin adds 8.8 to 9.9 ps
+The ``BUFx4`` driver that the block's SDC puts on the pin adds 8.7 to 10.0 ps
 to each arrival at SS and 4.0 to 4.6 ps at FF. With it the flow's final
 report (``build/pws_slice/reports/final_summary.txt``) reads these register
 arrivals:
 
-.. list-table:: Register clock arrival with the SDC's driver on the pin, run 19
+.. list-table:: Register clock arrival with the SDC's driver on the pin, run 20
    :header-rows: 1
    :widths: 14 10 14 12 14 12 24
 
@@ -225,60 +225,60 @@ arrivals:
      - sign-off mean, ps
    * - ``core_clk``
      - SS
-     - 323.0
-     - 341.7
-     - 361.4
-     - 38.4
-     - 342.2
+     - 320.1
+     - 336.7
+     - 358.2
+     - 38.0
+     - 337.0
    * - ``core_clk``
      - FF
-     - 209.6
-     - 222.6
-     - 238.6
-     - 29.0
-     - 222.8
+     - 203.8
+     - 217.5
+     - 235.6
+     - 31.9
+     - 217.6
    * - ``hclk``
      - SS
-     - 320.5
-     - 323.8
-     - 331.3
-     - 10.8
-     - 324.6
+     - 325.7
+     - 327.9
+     - 329.2
+     - 3.5
+     - 328.0
    * - ``hclk``
      - FF
-     - 202.2
-     - 204.8
-     - 211.8
-     - 9.7
-     - 205.1
+     - 208.1
+     - 209.9
+     - 211.6
+     - 3.5
+     - 210.0
    * - ``ts_clk``
      - SS
-     - 346.7
-     - 347.6
-     - 348.1
-     - 1.4
-     - 348.4
+     - 339.9
+     - 341.0
+     - 342.4
+     - 2.5
+     - 341.4
    * - ``ts_clk``
      - FF
-     - 214.5
-     - 215.5
-     - 216.4
-     - 1.9
-     - 215.8
+     - 211.2
+     - 212.5
+     - 214.1
+     - 2.9
+     - 212.7
 
 The last column is sign-off's mean register arrival (``clock_arrival_*`` in
 ``report.json``, the mean of the register sinks in
-``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``). It lies 0.2 to
-0.8 ps over the flow's figures. ``make clock-skew`` reads the same
-``core_clk`` skew, 38.4 ps at SS against its limit of 60 ps. ``make
-insertion-delay`` puts the latest register at 361.4 ps at SS against its
-limit of 380 ps (388.7 ps with the late derate).
+``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``). It lies 0.1 to
+0.4 ps over the flow's figures. ``make clock-skew`` reads the same
+``core_clk`` skew, 38.0 ps at SS against its limit of 60 ps. ``make
+insertion-delay`` puts the latest register at 358.2 ps at SS against its
+limit of 380 ps (385.7 ps with the late derate).
 
 The block's port budgets count from the mean register arrival, so the
 insertion delay cancels when the neighbours' registers are clocked together
 with the slice's. The chip's tree should therefore deliver ``core_clk`` to
 each copy's pin earlier than to the parser's and traffic manager's
-registers by the mean insertion delay, 332 ps at SS and 218 ps at FF. A tree
+registers by the mean insertion delay, 327 ps at SS and 213 ps at FF. A tree
 that is balanced at SS and scales differently to FF moves the neighbours'
 edges against the slice's by the difference.
 
@@ -286,7 +286,7 @@ The timing card launches ``ts_sync`` with ``ts_clk``, so its budget counts
 from the ``ts_clk`` pin and the two must be routed together. ``hclk`` needs
 no alignment with ``core_clk``. Its budgets count from the mean arrival of
 the ``hclk`` registers, so the fabric's registers should be clocked that much
-after the slice's ``hclk`` pin, 314 ps at SS.
+after the slice's ``hclk`` pin, 318 ps at SS.
 
 Port timing
 -----------
@@ -337,14 +337,26 @@ everywhere.
      - half a period of the chain's clock (``core_clk``, ``hclk`` or
        ``ts_clk``). The ports carry no meaning in function.
 
+Note that ``out_ready`` goes further than the egress register. The
+start-of-packet scheduler counts the egress stall at the slot's own edge
+straight from the port (specification, section Start-of-packet scheduler and
+egress debt), so ``out_ready`` also crosses the die from the east edge to the
+scheduler's registers (``in_ready``, the marker and host slots) within its
+330 ps budget. The latest arrival of ``out_ready`` in the table below is
+therefore that of the paths to those registers, which now bind as tightly as
+the egress register's. At SS sign-off gives 40.5 ps of slack into
+``u_ingress.host_slot`` and 40.3 ps into ``u_egress.egress[71]``
+(``timing/func/SS/sta.tsv``). The earliest arrival is still set by the egress
+register.
+
 The timing views give the same timing counted from the clock edge at the
 block pin, which is what a top that uses them sees. The table gives the
-worst port of each group on run 19 (``make views-check``, reports in
+worst port of each group on run 20 (``make views-check``, reports in
 ``build/views_check/top_*.rpt``), with the SDC's uncertainty included. An
 input must arrive by the latest time and must not change before the
 earliest. An output changes between its two clock-to-output times.
 
-.. list-table:: Port timing of the views from the clock pin, run 19
+.. list-table:: Port timing of the views from the clock pin, run 20
    :header-rows: 1
    :widths: 30 34 18 18
 
@@ -354,42 +366,42 @@ earliest. An output changes between its two clock-to-output times.
      - FF, ps
    * - ``in_*`` inputs
      - latest, earliest arrival
-     - 771.1, 293.7
-     - 785.4, 201.5
+     - 745.7, 295.9
+     - 766.7, 194.2
    * - ``in_ready``
      - clock to output
-     - 518.8 to 620.2
-     - 306.9 to 353.7
+     - 520.4 to 605.3
+     - 310.9 to 357.4
    * - ``out_*`` outputs
      - clock to output
-     - 406.5 to 658.7
-     - 252.0 to 396.4
+     - 405.3 to 670.5
+     - 248.8 to 393.3
    * - ``out_ready``
      - latest, earliest arrival
-     - 704.8, 242.2
-     - 725.2, 178.0
+     - 736.1, 230.0
+     - 747.1, 161.7
    * - ``ahb_*`` inputs
      - latest, earliest arrival
-     - 2,073.6, 211.3
-     - 2,341.4, 155.3
+     - 1,921.3, 237.5
+     - 2,272.8, 170.3
    * - ``ahb_*`` outputs
      - clock to output
-     - 435.9 to 817.6
-     - 256.5 to 441.1
+     - 470.0 to 862.1
+     - 276.4 to 470.1
    * - ``ts_sync``, from ``ts_clk``
      - latest, earliest arrival
-     - 6,553.8, -158.9
-     - 7,365.9, -27.2
+     - 6,845.6, -190.3
+     - 7,495.6, -31.9
 
-For example, at SS the mean ``core_clk`` arrival is 331.8 ps, so the
-ingress data may arrive until 771.1 - 331.8 = 439.3 ps after the common edge,
-which leaves 109.3 ps over the 330 ps budget. On the hold side the data may
-change no earlier than 38.1 ps before the common edge at SS (293.7 - 331.8),
-and 16.6 ps before it at FF (201.5 - 218.1). The ingress hold margin is
+For example, at SS the mean ``core_clk`` arrival is 326.7 ps, so the
+ingress data may arrive until 745.7 - 326.7 = 419.0 ps after the common edge,
+which leaves 89.0 ps over the 330 ps budget. On the hold side the data may
+change no earlier than 30.8 ps before the common edge at SS (295.9 - 326.7),
+and 18.7 ps before it at FF (194.2 - 212.9). The ingress hold margin is
 therefore small. A parser whose clock runs ahead of the slice's registers by
-more than its own shortest clock-to-output and wire and those 16.6 ps breaks
+more than its own shortest clock-to-output and wire and those 18.7 ps breaks
 hold at the slice. In the same way ``ts_sync`` may change no earlier than
-27.2 ps before the ``ts_clk`` edge at the pins at FF.
+31.9 ps before the ``ts_clk`` edge at the pins at FF.
 
 Scan
 ----
@@ -423,7 +435,7 @@ chains shift together at up to 100 MHz.
 The chains hold 29,299 flops, so a load takes 1,804 ``scan_clk`` cycles.
 ASAP7's scan flop has only an inverted output, so the data inverts along a
 chain. ``flow/scan_stitch.tcl`` builds the chains and prints their lengths.
-On run 19 ``make scan-sim`` shifted the routed netlist for 2,316 ``scan_clk``
+On run 20 ``make scan-sim`` shifted the routed netlist for 2,316 ``scan_clk``
 cycles at 10 ns, without cell delays, and every chain passed.
 In shift, ``scan_in`` and ``scan_out`` are timed at 4,000 ps in and out
 against the mean ``scan_clk`` arrival, which is the tester's 40% of the
@@ -432,12 +444,12 @@ period.
 ``scan_mode`` and ``scan_en`` are held by case analysis in both modes, so
 sign-off does not time their changes. ``scan_en`` drives every scan flop and
 every clock gate through the block's own buffer tree. ``make views-scan-en``
-times it in the shift mode with ``scan_en`` free. On run 19 it reaches the
-29,358 scan-enable pins of the flops and clock gates from 167.8 to 2,375.9 ps
-after the pin at SS, and from 94.7 to 1,151.0 ps at FF. Against a rising
+times it in the shift mode with ``scan_en`` free. On run 20 it reaches the
+29,358 scan-enable pins of the flops and clock gates from 182.2 to 2,215.8 ps
+after the pin at SS, and from 106.7 to 1,117.4 ps at FF. Against a rising
 ``scan_clk`` edge at the pins, and with the SDC's uncertainty, a change of
-``scan_en`` must come at least 213.8 ps (SS) and 157.5 ps (FF) after one edge,
-and at least 2,144.2 ps (SS) and 1,000.2 ps (FF) before the next. Each copy has
+``scan_en`` must come at least 194.2 ps (SS) and 137.1 ps (FF) after one edge,
+and at least 2,134.1 ps (SS) and 1,120.3 ps (FF) before the next. Each copy has
 its own tree, so the top only has to bring ``scan_en`` to the four copies
 inside that window, buffered as a tree of its own. ``scan_mode`` changes only
 between test and function.
@@ -520,20 +532,20 @@ checked:
   (``make scan-sim`` runs without them), and
 * antenna values in the abstract, which the platform's rules do not give.
 
-Sign-off of run 19 passed all 28 of its checks that apply.
+Sign-off of run 20 passed all 27 of its checks that apply.
 
 The block keeps a hold reserve for flat timing of the chip, which can read
 hold inside a block 4 to 6 ps worse than the block alone. The ECO stage
 repairs hold against 14 ps of hold uncertainty, 6 ps more than the SDC's
 8 ps, so that every end keeps about 6 ps of hold at FF. Sign-off's least
-internal hold slack is 6.4 ps at FF in both modes, from
-``u_repack.u_engine[0].u_unit[17].unit_data[26]`` to the scan input of
-``u_repack.u_engine[0].u_unit[19].unit_data[26]``
+internal hold slack is 7.3 ps at FF in both modes, from
+``u_repack.u_engine[0].u_unit[28].unit_data[52]`` to
+``u_repack.u_engine[0].send_data[244]``
 (``timing/func/FF/hold.rpt``, ``timing/shift/FF/hold.rpt``). Its least hold
-slack at an input port is 10.6 ps, from ``in_data[447]`` to
-``u_ingress.s0_data[447]`` in the functional mode at FF
-(``timing/func/FF/sta.tsv``). The same path keeps 9.8 ps in the shift mode
+slack at an input port is 11.3 ps, from ``in_data[261]`` to
+``u_ingress.s0_data[261]`` in the functional mode at FF
+(``timing/func/FF/sta.tsv``). The same path keeps 10.7 ps in the shift mode
 (``timing/shift/FF/sta.tsv``), the least of any port there. The least at a
-scan input is 13.6 ps, on ``scan_in[2]`` at FF in the functional mode, and
-12.8 ps in the shift mode. No other corner has less at a port. The ingress
+scan input is 11.6 ps, on ``scan_in[15]`` at FF in the functional mode, and
+11.1 ps in the shift mode. No other corner has less at a port. The ingress
 hold margin above is therefore the one for the top to watch.

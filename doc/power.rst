@@ -11,9 +11,9 @@ data that the cells receive.
 Runs
 ----
 
-Every figure here is of run 19 of the run table, the routed layout in ``build/pws_slice/final.odb``
-(SHA-256 ``2105a7bae7a2``). The figures of sign-off's power report come from the clean-checkout
-sign-off of commit ``5a1321f``, which built the layout again from a clean checkout (its
+Every figure here is of run 20 of the run table, the routed layout in ``build/pws_slice/final.odb``
+(SHA-256 ``fa8363198c6e``). The figures of sign-off's power report come from the clean-checkout
+sign-off of commit ``895804f``, which built the layout again from a clean checkout (its
 ``final.odb`` has the same SHA-256) and ran ``make signoff SIGNOFF_FLAGS=--record`` on it.
 
 .. list-table::
@@ -23,21 +23,21 @@ sign-off of commit ``5a1321f``, which built the layout again from a clean checko
    * - run
      - figures
    * - whole sign-off run ``build/pws_slice/signoff_full`` (``report.json``, check ``power``)
-     - run 19: power of the whole workload run, and each instance's power in
+     - run 20: power of the whole workload run, and each instance's power in
        ``power/instances.tsv``
    * - ``make idle-power``, with the flow's extraction (``final.spef``)
-     - run 19: standard-cell power in the full-load and idle windows
+     - run 20: standard-cell power in the full-load and idle windows
    * - ``make slvt-cells``
-     - run 19: SLVT share of cells
+     - run 20: SLVT share of cells
    * - ``make hold-buffers``
-     - run 19: hold-buffer area, by the stage that added the cells
+     - run 20: hold-buffer area, by the stage that added the cells
 
 Sustained workload
 ------------------
 
 Sign-off simulates the whole workload run on the final netlist (9,139 ns), from reset through table
-set-up, full load and the idle window, and averages the power over all of it. Its total is 111.5 mW
-(1,019 nJ over the run). To the macros' own power from their views it adds the allowance
+set-up, full load and the idle window, and averages the power over all of it. Its total is 111.3 mW
+(1,017 nJ over the run). To the macros' own power from their views it adds the allowance
 of the locked limits, 4 mW for each 2048x39 macro and 6 mW for each 256x128 macro (64 mW in all),
 which the IR analysis uses. The activity comes from a simulation without cell delays, so glitch
 power is left out.
@@ -52,15 +52,15 @@ power is left out.
      - leakage
      - total
    * - standard cells
-     - 15.77
-     - 8.86
+     - 15.60
+     - 8.82
      - 0.12
-     - 24.76
+     - 24.54
    * - macros, from their views (estimate)
      - 20.75
-     - 0.16
+     - 0.18
      - 1.80
-     - 22.72
+     - 22.74
    * - macro allowance (estimate)
      -
      -
@@ -70,12 +70,12 @@ power is left out.
      -
      -
      -
-     - 111.48
+     - 111.28
 
 The rows are split by instance from ``power/instances.tsv``. Their sums are the figures of
-``report.json``: 36.52 mW internal, 9.03 mW switching and 1.93 mW leakage, and 86.72 mW for the
-macros with their allowance (estimate). Of the standard cells' 24.76 mW, 12.46 mW is sequential,
-5.76 mW combinational and 6.54 mW in the clock trees.
+``report.json``: 36.35 mW internal, 9.01 mW switching and 1.92 mW leakage, and 86.74 mW for the
+macros with their allowance (estimate). Of the standard cells' 24.54 mW, 12.43 mW is sequential,
+5.64 mW combinational and 6.47 mW in the clock trees.
 
 Full load and idle
 ------------------
@@ -98,19 +98,19 @@ Only the standard cells count towards the idle limit.
      - clock (mW)
      - standard cells (mW)
    * - full load
-     - 24.631
-     - 12.055
-     - 12.534
-     - 49.220
+     - 24.570
+     - 11.785
+     - 12.409
+     - 48.765
    * - idle
      - 0.845
-     - 0.344
-     - 0.853
-     - 2.042
+     - 0.366
+     - 0.850
+     - 2.061
 
-On run 19 idle standard-cell power is 4.15% of full load, against a limit of 15%. At idle the root
+On run 20 idle standard-cell power is 4.23% of full load, against a limit of 15%. At idle the root
 gates stop every group, and only the ungated branch, the trunk up to the root gates and the small
-``hclk`` and ``ts_clk`` domains are clocked. The macros draw 45.1 mW at full load and 1.8 mW at idle
+``hclk`` and ``ts_clk`` domains are clocked. The macros draw 45.2 mW at full load and 1.8 mW at idle
 (estimates), which is their leakage.
 
 Leakage and threshold voltage
@@ -130,24 +130,24 @@ the kit's views and are left out, and the tie cells are counted.
      - leakage (uW)
      - share of leakage
    * - RVT
-     - 73,977
-     - 80.5%
-     - 12.6
-     - 10.3%
+     - 78,097
+     - 86.1%
+     - 13.1
+     - 11.2%
    * - LVT
-     - 16,339
-     - 17.8%
-     - 19.5
-     - 15.9%
+     - 11,027
+     - 12.2%
+     - 13.7
+     - 11.7%
    * - SLVT
-     - 1,621
-     - 1.76%
-     - 90.2
-     - 73.8%
+     - 1,605
+     - 1.77%
+     - 90.1
+     - 77.1%
    * - standard cells
-     - 91,937
+     - 90,729
      -
-     - 122.3
+     - 116.8
      -
    * - macros (estimate)
      - 14
@@ -155,9 +155,9 @@ the kit's views and are left out, and the tie cells are counted.
      - 1,804.6
      -
 
-On run 19 SLVT cells are 1.76% of cells (1,621 of 91,886 as ``make slvt-cells`` counts them,
+On run 20 SLVT cells are 1.77% of cells (1,605 of 90,678 as ``make slvt-cells`` counts them,
 without the 51 tie cells), against a limit of 25%. Nearly all are buffers of the clock trees and the
-macro branches (1,521 of them drive a clock net of ``final.def``), with 83 rebuffers from repair.
+macro branches (1,496 of them drive a clock net of ``final.def``), with 83 rebuffers from repair.
 They carry about three quarters of the standard-cell leakage, and standard-cell leakage is 0.12 mW,
 about 6% of the idle standard-cell power.
 
@@ -165,8 +165,8 @@ Hold buffers
 ------------
 
 Every stage marks the cells that its hold repair adds with the stage's name. The layout tool's setup
-repair also adds hold buffers where it finds hold misses, and the stage marks those too. On run 19
-the 4,061 marked cells take 270.2 um2, which is 1.59% of the 16,946.3 um2 of standard cells, against
+repair also adds hold buffers where it finds hold misses, and the stage marks those too. On run 20
+the 2,802 marked cells take 189.6 um2, which is 1.13% of the 16,828.8 um2 of standard cells, against
 a limit of under 7%. All of them carry the names that hold repair gives its buffers (``hold<N>``).
 
 .. list-table::
@@ -179,27 +179,27 @@ a limit of under 7%. All of them carry the names that hold repair gives its buff
      - setup repair
      - cells
    * - clock tree
-     - 1,935
-     - 1,065
-     - 23
-     - 3,023
+     - 1,387
+     - 853
+     - 40
+     - 2,280
    * - route
+     - 307
      - 0
-     - 791
-     - 20
-     - 811
+     - 9
+     - 316
    * - ECO
-     - 227
+     - 175
+     - 31
      - 0
-     - 0
-     - 227
+     - 206
    * - all
-     - 2,162
-     - 1,856
-     - 43
-     - 4,061
+     - 1,869
+     - 884
+     - 49
+     - 2,802
 
 The ECO stage repairs hold against 14 ps of hold uncertainty in place of the SDC's 8 ps, to keep a
-reserve for flat timing of the chip. Most hold buffers are the smallest delay cells (2,722 of the
-``hold<N>`` cells in ``final.def`` are ``HB1xp67``). The 4,061 hold buffers draw 0.14 mW of the
+reserve for flat timing of the chip. Most hold buffers are the smallest delay cells (1,723 of the
+``hold<N>`` cells in ``final.def`` are ``HB1xp67``). The 2,802 hold buffers draw 0.10 mW of the
 sustained workload's power (the ``hold<N>`` instances in sign-off's ``power/instances.tsv``).

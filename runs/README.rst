@@ -212,25 +212,47 @@ cause, the fix and the figures before and after.
      - 0
      - 16,946
      - 91,886
+   * - 20a
+     - commit 2c717c8 (slot decision sees the stall at its own edge)
+     - routed
+     - +7.1
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 16,870
+     - 91,482, routed netlist not equal to the RTL
+   * - 20
+     - commit 895804f (as run 20a, scan output buffer kept on its loads)
+     - routed
+     - +12.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 16,829
+     - 90,678
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
 core of 350.4 by 250.3 um from 63.0% starting utilization at 1.4:1. Line
 and branch coverage are 99.4% and 97.6%, so coverage runs in CI from here.
 
-After the freeze the RTL changed four times, each for a failing test or a
+After the freeze the RTL changed five times, each for a failing test or a
 report: the engine's read queue (a refilled engine moved 7.53 bytes a cycle),
 the TDM buffer's admission (a packet dropped with room left), the scan clock
-muxes (insertion delay 3 ps over its limit in run 12) and the engine's
+muxes (insertion delay 3 ps over its limit in run 12), the engine's
 header values (a packet left under a channel's new label after the channel
-was reconfigured). Run 16 routes the first three, 76,616 synthesized cells,
-and run 19 all four, 76,445 synthesized cells.
+was reconfigured) and the slot decision (a plain packet left at 14 cycles
+just after backpressure). Run 16 routes the first three, 76,616 synthesized
+cells, run 19 the first four, 76,445 synthesized cells, and run 20 all five,
+76,715 synthesized cells.
 
 Records
 -------
 
 * `Size and the engine count <size_and_engines.rst>`_ (runs 1 to 3)
-* `Latency behind engine packets and after backpressure <latency.rst>`_ (run 4)
+* `Latency behind engine packets and after backpressure <latency.rst>`_ (runs 4 and 20)
 * `Clock tree and routing <clock_tree_and_routing.rst>`_ (runs 5 to 7)
 * `Whole sign-off run on the routed layout <signoff.rst>`_ (run 7)
 * `Closure of the routed layout <closure.rst>`_ (runs 8 to 11)
@@ -239,3 +261,4 @@ Records
 * `Buffer admission on a run of one channel's packets <buffer_admission.rst>`_
 * `Layout of the corrected RTL <corrected_rtl.rst>`_ (runs 12 to 19)
 * `Channel reconfiguration with traffic in flight <reconfiguration.rst>`_
+* `Layout of the slot decision change <slot_decision.rst>`_ (runs 20a and 20)

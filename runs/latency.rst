@@ -104,3 +104,62 @@ port-to-port path inside one cycle), or the egress could take a ready latency
 of two cycles, which changes the handshake that the interface document
 defines for the traffic manager. Neither is a change to the frozen RTL alone,
 so neither was made, and the runs stay listed misses.
+
+The stall at the slot's own edge (run 20)
+-----------------------------------------
+
+A second attempt takes the stall at the edge that loads ``in_ready`` into the
+slot decision. ``egress_stall_now`` is ``out_valid & ~out_ready`` straight
+from the ports, and ``debt_high`` adds it to the debt, the charge and the
+registered stall. It only withholds slots, so beats, FIFO room and the rates
+without backpressure are unchanged, and every bench run gave the same
+figures as before. In sign-off's timing of run 20 at SS, the paths from
+``out_ready`` at the east edge into the scheduler's registers have 40.5 ps
+of slack (into ``host_slot``), about as much as its older paths into the
+egress register (40.3 ps).
+
+This leaves one stall unseen, the one at the edge that takes the first
+beat, which the testbench counts as before entry. A packet can then meet one
+beat of backlog beyond the debt rule's and leave at cycle 13, never at 14.
+Seeing that stall too would take ``out_ready`` into ``in_ready`` within one
+cycle, port to port, with about 90 ps left of the two 330 and 300 ps budgets
+for some 350 um across the die. That is not built.
+
+Runs of the testbench on the RTL of run 19 and on this one, with the same
+seeds (``+test=random``, with ``+spell_max=4`` for spells of 1 to 4 cycles,
+and ``+test=line_rate +dip_percent=20 +spell_max=1`` for one-cycle dips at
+line rate). A late packet is a plain packet that left at 13 or 14 cycles
+with ``out_ready`` high since it entered:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - runs
+     - run 19 RTL
+     - run 20 RTL
+   * - random, seeds 1 to 3,000: runs with a late packet
+     - 125
+     - 19
+   * - random, spells of 1 to 4, seeds 1 to 1,600: runs with a late
+       packet, late packets of about 1,060,000, runs with one at 14
+     - 588, 729, 57
+     - 77, 78, 0
+   * - line rate with one-cycle dips, seeds 1 to 50: runs with a late
+       packet, late packets of about 5,800, runs with one at 14
+     - 50, 247, 17
+     - 45, 128, 0
+
+Every late packet of the run 20 RTL left at 13 cycles. The testbench
+prints up to four of them a run, and all 218 printed had ``out_ready`` low
+at the edge that took the first beat. The line-rate runs with dips also
+report rates under one packet every two cycles, which the dips cause and
+which are not a fault.
+
+Seeds 115 and 132 and seed 7 with spells of 1 to 4 cycles, the listed misses
+of run 19, now pass. They moved into sign-off's extra bench, where they catch
+a mutant that drops the new term, and ``make bench-misses`` now lists random
+seed 73 with spells of 1 to 4 and line-rate seed 1 with one-cycle dips, which
+still have a packet at 13. The interface document's cycle 12 therefore stays
+missed in this one case, and the requirement's 14 holds with a cycle to
+spare.

@@ -184,3 +184,18 @@ design's bench, so the bench alone catches 29 of 30 (96.7%). The change keeps
 the lookup group's root gate open at idle, as described above. The ``ts_clk``
 domain's scan clocking, not checked in the run 18 draw, is now seen through
 ``TS_NOW`` read in capture (specification, section Test).
+
+The draw of run 20
+------------------
+
+The sign-off of run 20 (commit 895804f) draws from the RTL with the slot
+decision's new term, and one mutant of the draw moved onto it. Mutant 21 is
+``out_ready`` stuck at 1 in ``egress_stall_now``, which gives back the RTL of
+run 19. The design's bench does not catch it, because none of its twelve runs
+has a packet enter just after a dip of ``out_ready``. The random runs that
+were listed misses of run 19 (seeds 115 and 132, and seed 7 with spells of 1
+to 4 cycles) run in sign-off's extra bench for that reason, and seed 132
+catches it. Together with mutant 11, the design's bench alone catches 28 of
+30 (93.3%), and with the extra bench 30 of 30. The control draw is
+unchanged at 19 of 20, with mutant 106 surviving as before. Coverage stood at
+99.4% of lines and 98.0% of branches (686 of 700).

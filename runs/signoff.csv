@@ -14,16 +14,16 @@ pws_slice,bench_load_start_ns,1372.34
 pws_slice,bench_packets_125_per_cycle,0.3333
 pws_slice,bench_packets_per_cycle,0.5
 pws_slice,bench_repack_bytes_per_cycle,4.5579
-pws_slice,cell_area_um2,16948.6
+pws_slice,cell_area_um2,16831.1
 pws_slice,core_area_um2,87703.1
 pws_slice,die_area_um2,89005.3
 pws_slice,excepted_endpoints,546
 pws_slice,exceptions,20
-pws_slice,hold_slack_ns,0.00644
+pws_slice,hold_slack_ns,0.007307
 pws_slice,max_delays_ns,11.2407
 pws_slice,period_ns,0.7407
-pws_slice,power_mw,111.476
-pws_slice,setup_slack_ns,0.007821
-pws_slice,synth_cells,76431
+pws_slice,power_mw,111.278
+pws_slice,setup_slack_ns,0.01677
+pws_slice,synth_cells,76701
 pws_slice,timed_endpoints,120676
-pws_slice,wire_length_um,1.08686e+06
+pws_slice,wire_length_um,1.10956e+06
