@@ -342,7 +342,7 @@ Beats are written into 16 flop rows of 584 bits (data, metadata, byte count,
 first and last). Each row has its own clock gate, which opens only for that
 row's write. In steady traffic a beat waits eight cycles in the FIFO while its
 header is looked up, so about nine rows are in use, and one more while the
-egress runs a beat behind. ``in_ready`` is registered at the west edge, and
+egress runs a beat behind. ``in_ready`` comes straight from a register, and
 it falls while the FIFO lacks room for the beats that can still arrive before
 the low level takes effect. About 12 rows are therefore needed, and 16 leave
 a margin of four.

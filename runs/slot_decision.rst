@@ -80,3 +80,12 @@ as +28.0, +16.3 and +7.3 ps at SS, TT and FF in both modes. The project's
 targets, the scan shift simulation on all 18 chains, the proof of the routed
 netlist and the check of the hand-off views passed. ``make bench-misses``
 failed as listed, and with it the target.
+
+A second clean-checkout ``make signoff``, of 6f30c46 (documents and the
+record only), rebuilt the same final DEF and passed all 29 checks, the lock
+check and the record check against ``runs/signoff.csv`` included:
+
+::
+
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF PASS pws_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
