@@ -130,14 +130,14 @@ proofs above cover it unchanged.
 That draw also left three new survivors, all in code that changed after the
 freeze:
 
-=========== ====== ================================================================
-mutant      draw   change
-=========== ====== ================================================================
-20          all    ``scan_clk`` inverted at pin B1 of the ``hclk`` mux
-28          all    ``landing_two`` of the engine's landing check stuck at 0
+=========== ======= ================================================================
+mutant      draw    change
+=========== ======= ================================================================
+20          all     ``scan_clk`` inverted at pin B1 of the ``hclk`` mux
+28          all     ``landing_two`` of the engine's landing check stuck at 0
 102         control the core mux's select inverter stuck at 1, so that scan mode
-                   ORs ``core_clk`` into ``scan_clk``
-=========== ====== ================================================================
+                    ORs ``core_clk`` into ``scan_clk``
+=========== ======= ================================================================
 
 The bench never ran scan mode, and no run made two fills land at once. Two
 steps were added, each written from the documents. In ``host_meet``, before
