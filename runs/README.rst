@@ -232,6 +232,16 @@ cause, the fix and the figures before and after.
      - 0
      - 16,829
      - 90,678
+   * - 21
+     - copy of commit 2bc623e with ``in_ready`` withdrawn at a tight stall, not taken
+     - placement
+     - -202.1
+     - -202.1
+     - n/a
+     - 1% of the die over 100%
+     - n/a
+     - 16,694
+     - 76,355 synthesized, 86,437 placed
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -252,7 +262,7 @@ Records
 -------
 
 * `Size and the engine count <size_and_engines.rst>`_ (runs 1 to 3)
-* `Latency behind engine packets and after backpressure <latency.rst>`_ (runs 4 and 20)
+* `Latency behind engine packets and after backpressure <latency.rst>`_ (runs 4, 20 and 21)
 * `Clock tree and routing <clock_tree_and_routing.rst>`_ (runs 5 to 7)
 * `Whole sign-off run on the routed layout <signoff.rst>`_ (run 7)
 * `Closure of the routed layout <closure.rst>`_ (runs 8 to 11)

@@ -163,3 +163,74 @@ seed 73 with spells of 1 to 4 and line-rate seed 1 with one-cycle dips, which
 still have a packet at 13. The interface document's cycle 12 therefore stays
 missed in this one case, and the requirement's 14 holds with a cycle to
 spare.
+
+A ready withdrawn at the first beat's edge (run 21, not taken)
+--------------------------------------------------------------
+
+The third attempt sees the last stall too. A new register, ``slot_tight``,
+records that the slot was granted with no beat to spare (the sum that the
+slot rule compares with 3 was exactly 3), and ``in_ready`` drops at an edge
+where that slot's first beat would transfer while the egress waits:
+
+::
+
+  assign in_ready = ready & ~(expect_first & slot_tight & egress_stall_now);
+
+The packet then enters at a later slot, whose decision has counted the
+stall. A first version withdrew every first beat at a stalled edge, and the
+short insert-mode packets of ``line_rate`` with one-cycle dips fell to
+0.4783 packets a cycle, so the withdrawal is kept to tight slots. The
+latency closes in simulation. All twelve bench runs pass with the same
+figures, both latency runs of ``make bench-misses`` pass, and no sweep has a
+packet after cycle 12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - runs
+     - run 20 RTL
+     - ready withdrawn
+   * - random, seeds 1 to 3,000: runs with a late packet
+     - 19
+     - 0
+   * - random, spells of 1 to 4, seeds 1 to 1,600: runs with a late packet
+     - 77
+     - 0
+   * - line rate with one-cycle dips, seeds 1 to 50: runs with a late
+       packet, runs with short insert-mode packets under 0.4999 a cycle
+       (mean rate)
+     - 45, 6 (0.4998)
+     - 0, 30 (0.4983)
+
+The cost in simulation is a slot lost at each tight stall, which the dips
+make visible as a rate a little under one packet every two cycles. The
+testbench's rate checks run without backpressure and pass.
+
+The layout does not close. ``in_ready`` sits at the south end of the west
+edge and ``out_ready`` at the south end of the east edge, 352.5 um apart,
+and the port budgets leave 740.7 - 330 - 300 - 22 = 88.7 ps from one port to
+the other. Synthesis gave 76,355 cells and estimated the clock missed by
+35 ps. After placement and setup repair (``make place`` in a copy) the path
+is the only failing one, at -202.1 ps, with the next at +24.1 ps:
+
+::
+
+  330.0  336.6 v out_ready (in)
+         365.3 v input632/Y (BUFx12f_ASAP7_75t_L)
+         426.4 v rebuffer3072/Y (INVx8_ASAP7_75t_L)      two inverters
+         478.5 v _08829_/Y (OR2x6_ASAP7_75t_L)           egress_stall_now
+         524.3 v rebuffer13612/Y (INVx6_ASAP7_75t_L)     two inverters
+         572.4 v remap16929/Y (OA21x2_ASAP7_75t_L)       the withdrawal
+         605.7 v output670/Y (BUFx6f_ASAP7_75t_L)
+         620.8 v in_ready (out)
+  data required 418.7, slack -202.1
+
+The port buffers alone take 77 ps of the 88.7, before any wire across the
+die. No placement of these two ports can shorten the crossing, because the
+floorplan puts the ingress on the west edge and the egress on the east, so
+the withdrawal is not taken. With the three attempts above, a plain packet
+whose first beat transfers at an edge where ``out_ready`` is low stays a
+listed miss at cycle 13, under the requirement's 14. The one way left is a
+ready latency on the egress, which changes the handshake that the interface
+document defines for the traffic manager.
