@@ -358,3 +358,82 @@ together, on top of batching and a third staging area, and it was not
 attempted. Note also that 8 bytes a cycle at this size is one packet a cycle,
 twice the rate of the start slots and more than the 595 Mpps that a 400G line
 carries.
+
+One-beat packets in free egress cycles (attempt, not taken)
+-----------------------------------------------------------
+
+A second attempt goes at the gap loop itself. In ``engine_small`` almost every
+egress cycle is free, because the only incoming traffic is the channel's own
+TDM packets, whose beats leave the FIFO exit for the buffer. A finished engine
+packet of one beat (8 to 32-byte payloads) therefore asks for no gap. The
+egress loads it into the egress register, or the skid register while
+``out_ready`` holds the egress register, in any cycle in which the exit is
+between packets, passes a packet to the buffer or drops one, and S9, the
+egress queue and the skid register are empty. Such a beat never waits behind
+anything but the beat in the egress register, and a stall while it is held
+counts in the egress debt like any other. A one-beat packet that finds no free
+cycle for 8 cycles falls back to a gap of its own. Packets of several beats
+keep their markers.
+
+Inside the engine, a channel of 8-byte payloads fills two packets from one
+16-byte read, one-beat fills start without the room check and wait in a
+landing queue of four entries, and the fill area copies out in the cycle in
+which the send area's last beat leaves. A clear drops one-beat ops that were
+read but have not landed, which the interface allows. The change is kept as
+``runs/engine_free_beats.patch`` against commit 2bc623e and is not applied.
+
+Payload bytes a cycle. The 960-packet column comes from a copy of the
+testbench with a wider window, which is not kept:
+
+======= ======== ======== ============
+payload frozen   attempt  attempt, 960
+======= ======== ======== ============
+8       1.4884   7.7108   7.9503
+16      2.9224   8.0503   8.0083
+32      5.2245   8.0000   8.0000
+64      5.5652   5.5652
+104     7.4286   7.4286
+128     8.0000   8.0000
+256     8.0000   8.0000
+======= ======== ======== ============
+
+::
+
+  $ build/tb/obj/pws_tb +test=engine_small +period_ns=0.7407
+  FIGURE engine_8_payload_bytes_per_cycle 7.7108
+  BENCH ERROR 2856.0 ns: an engine moved 7.71 payload bytes per cycle at 8-byte payloads, expected 8
+
+At 8 bytes the steady state is one beat at the egress every cycle. The run's
+window opens inside the first ring fill, where nine incoming payloads arrive
+back to back. Their row writes hold all four macros for four cycles of every
+six, which leaves the engine two 16-byte reads in six cycles, and that read
+port alone keeps the figure at 7.71. Sizes of 16 and 32 bytes stop at the
+walker's 8 bytes a cycle, and 64 and 104 bytes keep their markers and their
+old limits. All twelve bench runs, ``make xcheck`` and the four runs of
+sign-off's extra bench pass. Both latency runs of ``make bench-misses`` fail
+as before, with the same packet at cycle 13.
+
+The bench's random runs use 64 and 128-byte outgoing payloads, so they never
+make a one-beat engine packet. A copy of the testbench that forces every
+channel to 16 or 8-byte payloads (not kept) shows the cost. With spells of 1 to
+4 cycles, random seeds 1 to 300 with a packet at 13 went from 7 to 31 at
+16 bytes and from 1 to 27 at 8 bytes. Each of them had ``out_ready`` low at
+the edge that took its first beat, the case that the slot decision cannot
+see, and none passed 13. Engine beats hold the egress register more often, so
+such a dip holds a beat more often.
+
+Synthesis gave 81,373 cells against 76,715 (4,126 more in ``u_repack``,
+mostly the landing queue and the muxes in front of the fill area) and
+52,992.0 um2 against 52,411.3. By ideal clocks the worst slack is -195 ps
+against -99 ps and the total negative slack -78.6 ns against -23.1 ns, and the
+layout estimate misses the clock by 1 ps on the ``out_valid`` path. No layout,
+equivalence check or sign-off group was run.
+
+The attempt is not taken. It does not clear the run's 8 bytes a cycle, it
+costs about as many cells as the first attempt, it makes the cycle-13 latency
+case about four times as frequent among small engine packets, and no bench run
+covers one-beat engine packets among plain traffic, backpressure, a disable or
+a reset. Taking it would also change the interface document (a one-beat engine
+packet takes a free egress cycle rather than a gap, and two 8-byte packets
+from one fill carry one RTP timestamp) and the specification's sections on
+the repacketizer, the scheduler and the egress.
