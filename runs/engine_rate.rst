@@ -437,3 +437,88 @@ a reset. Taking it would also change the interface document (a one-beat engine
 packet takes a free egress cycle rather than a gap, and two 8-byte packets
 from one fill carry one RTP timestamp) and the specification's sections on
 the repacketizer, the scheduler and the egress.
+
+Beat slots, one gap per packet (attempt, not taken)
+---------------------------------------------------
+
+A third attempt keeps one marker for every engine packet and puts more short
+packets in flight. Each engine's fill area and send area are cut into four
+beat slots of 64 bytes, and a packet takes one, two or four of them, so an
+engine holds up to eight packets where it held two, with no new payload
+flops. A ring of eight entries keeps the fill order and holds each packet's
+header (8 x 135 flops) until it leaves. The gap request is no longer held low
+for a cycle after each acknowledge, up to nine markers per engine may be
+outstanding, the walker starts the next fill in the cycle of an odd last
+unit, and a fill may start on the slots of the next entry to move to the send
+area (without this the 256-byte cases of ``engine_rate`` fell to 6.40 and
+6.65). Because an engine may now ask at every slot, the scheduler gives the
+slot after a marker to a waiting first beat, which changes the order of
+priority in the specification. Without that rule the refill of
+``engine_small`` at 8 bytes waited 218 slots in a row. The change is kept as
+``runs/engine_beat_slots.patch`` against commit 2bc623e and is not applied.
+
+======= ======== ======== ========================================
+payload frozen   attempt  limit of the attempt
+======= ======== ======== ========================================
+8       1.4884   3.7101   egress debt, 32 x 2 + 5 = 69 cycles per
+                          256 bytes
+16      2.9224   6.9189   egress debt, 16 x 2 + 5 = 37 cycles
+32      5.2245   7.9503   walker (7.9917 over 960 packets)
+64      5.5652   8.0000   walker
+104     7.4286   8.0000   walker, 13 units in 13 cycles
+128     8.0000   8.0000   walker
+256     8.0000   8.0000   walker
+======= ======== ======== ========================================
+
+::
+
+  $ build/tb/obj/pws_tb +test=engine_small +period_ns=0.7407
+  FIGURE engine_8_payload_bytes_per_cycle 3.7101
+  BENCH ERROR 3214.9 ns: an engine moved 3.71 payload bytes per cycle at 8-byte payloads, expected 8
+  FIGURE engine_64_payload_bytes_per_cycle 8.0000
+  FIGURE engine_104_payload_bytes_per_cycle 8.0000
+
+Every one-beat packet takes a start slot and is charged two beats, and each
+256-byte incoming payload that refills the ring is charged five, so the debt
+binds at 8 and 16 bytes and both figures land on it exactly. With one packet
+to a gap, 8 bytes a cycle at 8-byte payloads would need a packet every cycle
+against a slot every two, so the run cannot pass above 4.0 with this scheme.
+The ring needs all eight entries: with five or six the 8-byte rate was 2.84
+and 3.28 (copies, not kept).
+
+All twelve bench runs, ``make xcheck`` and the four runs of sign-off's extra
+bench pass. Of the listed misses, ``engine_small`` and line-rate seed 1 with
+dips fail as before, and random seed 73 with spells passes only because the
+engine packets leave at other times. Over random seeds 1 to 300, 13 runs with
+spells had a packet at 13 before and after, and the plain runs went from 0 to
+3 (seeds 41, 230 and 252), each the known case of ``out_ready`` low at the
+edge that took the first beat, with no engine packet ahead of it. Copies of
+the testbench (not kept) ran channel disables with packets in flight at 8,
+16, 40 and 104 bytes, ``reset_traffic`` and ``reset_sweep`` at 16, 40 and 104
+bytes, and two engines over random seeds 1 to 100, and all passed. Resets at
+8-byte payloads were not judged, because the generator's packets overfill the
+ring there and both RTLs disagree with the model in the same way.
+
+Synthesis gave 77,607 cells against 76,715 (``u_repack`` 33,463 against
+31,555, other units a little smaller with the same RTL), 1,051 more registers
+and 383.5 um2 more area. The layout estimate meets the clock with 2 ps to
+spare (0 ps frozen). By ideal clocks the worst slack is -158.6 ps against
+-98.6 ps. No layout, equivalence check, scan run or sign-off group was run.
+
+The attempt is not taken. The listed run still fails and cannot pass with one
+marker per packet, and the change to the scheduler's priority, the layout and
+a sign-off have not been made. It meets 8 bytes a cycle from 64-byte payloads
+at a cost of about 1,900 cells in the repacketizer, so it stands as the
+candidate for the next revision of the RTL.
+
+Three attempts
+--------------
+
+The run has now had three attempts, none taken: several small packets behind
+one gap (6.53 over 960 packets), one-beat packets in free egress cycles
+(7.71, 7.95 over 960 packets), and beat slots with one gap per packet (3.71,
+and 8.0 from 64 bytes). The frozen RTL keeps 1.49 bytes a cycle at 8-byte
+payloads, and the miss stays listed. Each attempt ran into a limit outside the
+engine: the shared FIFO exit and the scheduler's charge of incoming packets,
+the buffer's read port during a burst of row writes, and one start slot every
+two cycles.
