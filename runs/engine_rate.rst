@@ -343,8 +343,8 @@ packet its beats at its start, because the lookup finds a segment's mode only
 in S7, and a plain packet's latency rests on that charge. An incoming TDM
 packet is therefore charged egress beats that it never uses. An 8-byte
 outgoing payload makes a one-beat packet, so every 8 bytes out cost one beat
-of egress debt, and every 64 bytes in cost at least one more. However the
-engine is built, its rate at 8 bytes is then at most 8 x 8/9 = 7.11 bytes a
+of egress debt, and every 64 bytes in cost at least one more. As long as
+engine packets take gaps, the rate at 8 bytes is then at most 8 x 8/9 = 7.11 bytes a
 cycle with the largest incoming packets, and 8 x 32/37 = 6.92 with the run's
 256-byte incoming payloads (five beats charged for every 32 packets out). The
 attempt's 6.53 over 960 packets lies just under the second figure, with a
@@ -407,7 +407,10 @@ At 8 bytes the steady state is one beat at the egress every cycle. The run's
 window opens inside the first ring fill, where nine incoming payloads arrive
 back to back. Their row writes hold all four macros for four cycles of every
 six, which leaves the engine two 16-byte reads in six cycles, and that read
-port alone keeps the figure at 7.71. Sizes of 16 and 32 bytes stop at the
+port alone keeps the figure at 7.71. The attempt passes the bound of the
+section above, which holds for engine packets behind gaps, because a one-beat
+packet here takes no gap and adds nothing to the egress debt. Sizes of 16 and
+32 bytes stop at the
 walker's 8 bytes a cycle, and 64 and 104 bytes keep their markers and their
 old limits. All twelve bench runs, ``make xcheck`` and the four runs of
 sign-off's extra bench pass. Both latency runs of ``make bench-misses`` fail
