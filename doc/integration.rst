@@ -14,7 +14,9 @@ run 20 of the run table (``runs/README.rst``), the routed layout in
 clock arrival and the least hold slacks) are of run 20 too. They come from
 the whole sign-off run that ``make signoff SIGNOFF_FLAGS=--record`` made from
 a clean checkout of commit 895804f, which rebuilt the same layout, and its
-reports are in ``build/pws_slice/signoff_full/``.
+reports are in ``build/pws_slice/signoff_full/``. Release 1.0 hands off this
+layout. Its release run, a clean-checkout ``make signoff`` of commit 2bc623e,
+rebuilt the same final DEF and gave the same sign-off figures.
 
 Views
 -----
