@@ -17,3 +17,11 @@ set repair_hold_options {-hold_beyond 0}
 proc placement_congestion {report_file} {
     check_routability -allow_congestion -report_file $report_file
 }
+
+# Setup repair of a functional ECO goes past a few cells a path: the copied cones arrive placed
+# but unsized for their new wires, and the path-by-path repair stopped at -275 ps with 3,419
+# ends failing, finding further steps not worth their area at its default price.
+set eco_repair_setup_options {-skip_buffer_removal}
+proc eco_setup_price {} {
+    set_opt_config -area_per_period 10
+}
