@@ -3,12 +3,14 @@
 
 source flow/corners.tcl
 source flow/report.tcl
-read_db $build/5_route.odb
+set repair_from [expr {[info exists ::env(REPAIR_FROM)] ? $::env(REPAIR_FROM) : "5_route"}]
+set repair_to [expr {[info exists ::env(REPAIR_TO)] ? $::env(REPAIR_TO) : "5_2_eco"}]
+read_db $build/$repair_from.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 wire_models
 set_propagated_clock [all_clocks]
-read_routed_parasitics $build/5_route.spef
+read_routed_parasitics $build/$repair_from.spef
 stage_report "routed, extracted, before repair" $reports/eco_before.txt
 
 set block [ord::get_db_block]
@@ -61,7 +63,7 @@ foreach line [split $global_log \n] {
     regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
 }
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-save_stage 5_2_eco
+save_stage $repair_to
 route_summary $overflow $reports/eco_route_summary.txt
 
 set summary [open $reports/eco_changes.txt w]

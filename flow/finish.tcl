@@ -2,7 +2,7 @@
 
 source flow/corners.tcl
 source flow/report.tcl
-read_db $build/5_2_eco.odb
+read_db $build/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_2_eco"}].odb
 
 # Decap cells take the larger gaps and fillers the rest. Each Vt needs its own, since a gap
 # takes the implant of its neighbours.

@@ -2,7 +2,9 @@
 
 source flow/setup.tcl
 set stage [expr {[info exists ::env(NETLIST_STAGE)] ? $::env(NETLIST_STAGE) : "3_3_place"}]
-read_db $build/$stage.odb
+set database [expr {[info exists ::env(NETLIST_DB)] ? $::env(NETLIST_DB) : "$build/$stage.odb"}]
+set netlist [expr {[info exists ::env(NETLIST_OUT)] ? $::env(NETLIST_OUT) : "$build/$stage.v"}]
+read_db $database
 
 set fill {}
 foreach master [[ord::get_db] getLibs] {
@@ -12,4 +14,4 @@ foreach master [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $fill $build/$stage.v
+write_verilog -remove_cells $fill $netlist

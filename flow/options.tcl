@@ -5,6 +5,8 @@
 set repair_design_options {}
 set repair_setup_options {}
 set repair_hold_options {}
+set eco_repair_setup_options {}
+proc eco_setup_price {} {}
 
 # Congestion of a placement, from a global route that the stage does not keep
 proc placement_congestion {report_file} {
