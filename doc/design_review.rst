@@ -11,7 +11,11 @@ by random runs with short spells of backpressure. The fix of DR-28 changes
 the scheduler, so it was reviewed in the same way before its layout was
 signed off. That review found the plan's latency paragraph still claiming
 one late cycle at most, and its description of where the new path runs
-wrong. Both are corrected in the specification. The fix column gives
+wrong. Both are corrected in the specification. The engine of release 1.1
+(specification, section Engine rate in release 1.1) was reviewed the same
+way, with the requirements, the specification and the change as input, by
+working small and mixed payloads, reconfiguration, dips of ``out_ready``,
+resets and full rings through it. DR-29 to DR-33 are its findings. The fix column gives
 the design as it now stands in the specification, so a later finding can
 change the fix of an earlier one.
 
@@ -301,3 +305,62 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
      - random seeds 115 and 132 and seed 7 with spells of 1 to 4 cycles,
        which left at 13 and 14 before (sign-off's extra bench); the
        remaining cycle 13 in ``make bench-misses``
+   * - DR-29
+     - serious
+     - Two channels of one engine, one building 256-byte packets, which take
+       all four staging slots, and one building 8-byte packets, which take
+       one. Short fills start on the slots of the 256-byte packet that is
+       still landing, and when that packet moves to the send area its copy
+       clears their slots too. A later fill then starts on a slot that still
+       holds a landed 8-byte packet, and that packet leaves with another
+       channel's payload.
+     - Slots that later fills claim through the entry that moves next stay
+       busy when it moves (``through_claimed`` in the engine).
+     - ``engine_sizes`` at 8 bytes, step with two channels of different
+       widths and step with six channels at 8 to 256 bytes among plain
+       traffic (design bench)
+   * - DR-30
+     - moderate
+     - With no ingress traffic, an engine that sends 8-byte packets asks for
+       a marker at every slot, and a marker always wins over the host slot.
+       A host read of the mutable state waited 526 cycles against 33 idle,
+       with the AHB bus held, and up to about 4,000 with a full buffer.
+     - The host slot goes ahead of markers, which also keeps ``out_ready``
+       out of the host slot's decision. The interface document states that
+       a host access never waits for an engine.
+     - ``engine_sizes`` at 8 bytes, host read step, which fails if the read
+       takes more than 4 cycles over the idle one (34 against 34 cycles)
+   * - DR-31
+     - moderate
+     - The write that disables a channel also changes ``rtp_out`` and the
+       filler byte. A packet whose last read is out leaves whole, as the
+       interface requires, but its header was taken when its last op landed
+       and its filler bytes as each op landed, up to three cycles after the
+       write, so it left with the new settings (release 1.0 as well).
+     - Header values are taken when the fill's last read is granted, and
+       each op carries the filler byte from the walker.
+     - ``buffer``, step that disables channel 0 with a write that also
+       changes ``rtp_out`` and the filler byte, at offsets 0 to 12 after a
+       burst of 8-byte packets
+   * - DR-32
+     - minor
+     - The engine runs failed by egress jitter, not by the engine. A window
+       of 104-byte packets was not a whole number of refill rounds, and
+       under dips a window that ended at a packet behind a dip came out a
+       packet's time long (7.9846 and 7.9876 with the engine's walker never
+       held).
+     - Windows of whole refill rounds by the least common multiple, and the
+       packet that closes a window under dips is counted in
+       (specification, section Engine rate in release 1.1).
+     - ``make eco-engine-rates``, seeds 1 to 8
+   * - DR-33
+     - minor
+     - The specification still gave the scheduler's order without the new
+       rule, described the engine of release 1.0 without saying so, cited a
+       section that did not exist and said that the walker never waits for
+       the egress. A comment on the descriptor queue's depth still counted
+       two markers per engine.
+     - Corrected in the specification, and the comment in the patched RTL
+       says that nine may be outstanding and that the bound on those that
+       wait at the exit is argued, not proved.
+     - reading

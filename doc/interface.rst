@@ -219,6 +219,21 @@ Engine packets never delay a plain packet. They take gaps that the scheduler
 opened by withholding slots, and an engine packet is sent whole, between two
 plain packets.
 
+At a slot the scheduler launches an engine's marker ahead of the host slot
+and of a first beat. From release 1.1 an engine may ask for a gap at every
+slot, so a first beat that is waiting takes the slot after a marker, ahead
+of another marker, and the host slot goes ahead of markers. Plain packets
+therefore keep at least every other slot while an engine sends short
+packets, and an access to the mutable state never waits for an engine.
+
+An engine moves at most 8 payload bytes a cycle, and one engine packet leaves
+at most every two cycles. Release 1.1 reaches min(8, P/2) bytes a cycle at
+outgoing payloads of P bytes while the channel's ring drains. While the ring
+is refilled by 256-byte incoming payloads, each of which takes five beats of
+the ingress, it reaches min(8, 256 / (512/P + 5)): 3.71 bytes a cycle at
+8 bytes, 6.92 at 16 bytes and 8 from 32 bytes. Release 1.0 holds two packets
+per engine and reaches 8 bytes a cycle only from 128-byte outgoing payloads.
+
 Packet processing
 -----------------
 
@@ -402,7 +417,8 @@ holds at least ``out_payload`` bytes, its engine builds one outgoing packet:
 
 Payload sizes are multiples of 8 bytes: ``in_payload`` 8 to 1024 and
 ``out_payload`` 8 to 256. Each engine moves 8 bytes a cycle into the outgoing
-packet. Buffer writes have priority over engine reads.
+packet. Buffer writes have priority over engine reads. The rate at which
+engine packets leave is given in section Latency and rate.
 
 Host port
 ---------

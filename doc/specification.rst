@@ -253,7 +253,11 @@ Start-of-packet scheduler and egress debt
 A free-running slot bit toggles every cycle from reset, and a first beat is
 accepted only in a cycle that the scheduler in S0 grants. At a slot the
 scheduler launches one operation: an engine marker, a host slot or a packet,
-in that order of priority. It withholds the slot from packets while the core
+in that order of priority. From release 1.1 an engine may ask for a marker
+at every slot, so a first beat that waits takes the slot after a marker,
+ahead of the next marker, and the host slot goes first of all, so that a
+host access never waits for an engine and its slot reads nothing from
+``out_ready``. It withholds the slot from packets while the core
 domain is in reset, while the FIFO lacks room, while the egress debt is over
 one beat, for an engine marker, and for a host access to the mutable state.
 
@@ -473,6 +477,10 @@ Every header value is taken from the channel when the fill ends, so a packet
 that waits for its gap after the channel is disabled and rewritten still
 leaves as its old settings built it.
 
+The rest of this section describes the engine of release 1.0. Release 1.1
+changes its staging, its read queue and the scheduler's order of priority
+(section Engine rate in release 1.1).
+
 The engine asks for its gap only when the packet in a staging area is
 complete, with every buffer read done. The scheduler then launches a marker
 at the next slot, charges its beats plus one to the egress debt, and the marker runs
@@ -509,6 +517,168 @@ payload byte is written once and read once. The buffer therefore carries at
 most 32 bytes a cycle of repacketized payload, which four engines at 8 bytes
 a cycle reach. A fifth engine adds 8 channels but no bandwidth, and fewer
 engines give fewer channels and a lower share of that bound.
+
+Engine rate in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 keeps 8 bytes a cycle only from 128-byte outgoing payloads,
+because an engine holds at most two packets and every one-beat packet waits
+for a gap of its own. Release 1.1 changes the engine, and the scheduler's
+order of priority, so that the engine reaches the bound that the start slots
+set at every payload size. It is built as a functional ECO on the layout of
+release 1.0 (section Release 1.1 as an ECO), and nothing else in the RTL
+changes but the fixes that its design review found.
+
+The bound comes from the slots. A slot comes every two cycles, and every
+engine packet needs one for its marker. A one-beat engine packet is charged
+two beats, which is exactly the two cycles of its slot, and a longer one is
+charged its beats plus one, which its fill of 8 cycles or more covers. At
+outgoing payloads of P bytes an engine on its own can therefore move at most
+P/2 bytes a cycle, and the walker at most 8, so the bound is min(8, P/2): 4
+bytes a cycle at 8-byte payloads and 8 from 16 bytes up. One start every two
+cycles is 675 Mpps, above the 595 Mpps of the 400G line that the egress
+feeds, so a higher engine packet rate would have no use at the port.
+
+The ring is refilled through the same ingress, and that costs slots too.
+An incoming TDM packet is charged its beats like any other start, because
+the scheduler learns only in S7 that a segment is repacketized, and its beats
+take the ingress and the FIFO exit. A 256-byte incoming payload with its label
+entry, control word and RTP header is five beats. While the ring is refilled
+by such payloads, every 256 bytes out cost 512/P cycles of slots for the
+markers and five cycles for the incoming packet, so the bound is
+
+    rate = min(8, 256 / (512/P + 5)) bytes a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - payload P, bytes
+     - beats of an engine packet
+     - bound, ring draining
+     - bound, ring refilled by 256-byte payloads
+   * - 8
+     - 1
+     - 4
+     - 3.71
+   * - 16
+     - 1
+     - 8
+     - 6.92
+   * - 32
+     - 1
+     - 8
+     - 8 (12.2 from the slots)
+   * - 64, 104
+     - 2
+     - 8
+     - 8
+   * - 128 to 256
+     - 3 to 5
+     - 8
+     - 8
+
+The requirements' 8 bytes a cycle is therefore reached at every payload from
+16 bytes while the ring drains, and from 32 bytes while it is refilled. At 8
+and 16 bytes with refill, min(8, P/2) is not reachable while incoming and
+engine packets share the slots. It would need an engine packet to leave
+while the FIFO exit passes an incoming TDM packet to the buffer, which changes
+the exit and the egress as well. This is listed as an open item.
+
+The rate is measured at the egress, in the cycle of each engine packet's
+first beat. One channel of the engine takes 256-byte incoming payloads into
+a ring of 12 slots.
+
+- Ring draining: nine incoming packets are sent back to back, and the window
+  runs over the engine packets that leave from 24 cycles after the last of
+  them has entered, less the first two and the last three.
+- Ring refilled: one to four incoming packets are sent together whenever the
+  ring has room for them. The first 32 engine packets fill the pipeline and
+  are not counted, and the window is a whole number of refill rounds, at
+  least 640 packets.
+- Under one-cycle dips of ``out_ready`` (20% of the cycles low), the window
+  opens and closes at packets that met no low cycle in the 8 cycles before
+  their first beat, and the packet that closes it is counted in, because a
+  dip can leave the egress one packet behind there. The slot part of the
+  bound is scaled by the share of cycles in which ``out_ready`` was high,
+  and the walker's 8 bytes a cycle is not, since from 32 bytes the staging
+  slots absorb the dips. At 8 and 16 bytes they fill, and the walker then
+  waits for them.
+- A window of refills is a whole number of rounds: the packets in the least
+  common multiple of the outgoing payload and the bytes that one round
+  sends (256 for each incoming payload of the round).
+
+The engine of release 1.1 differs from release 1.0 in these parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - part
+     - change
+     - reason
+   * - staging areas
+     - The fill area and the send area are each cut into four beat slots of
+       64 bytes. A packet takes one slot up to 64 bytes of payload, two up to
+       128 and all four above that, so up to eight short packets are in
+       flight. There are no new payload flops.
+     - one-beat packets no longer wait for a whole area
+   * - packet ring
+     - Eight entries keep the packets in fill order, each with its slots, its
+       beats and its header (label entry, control word and RTP header, taken
+       when the fill ends). A landed packet moves to the same slots of the
+       send area once they are free.
+     - each packet keeps the values of its own fill end
+   * - gap request
+     - The request is no longer held low for a cycle after each grant, and
+       up to nine markers of an engine may be outstanding.
+     - a marker can be asked for at every slot
+   * - scheduler
+     - A waiting first beat takes the slot after a marker, ahead of another
+       marker, and the host slot goes ahead of markers.
+     - without the first, the refill at 8-byte payloads waited 218 slots in
+       a row; without the second, a host read waited 526 cycles while an
+       engine sent 8-byte packets (design review)
+   * - walker
+     - The next fill starts in the cycle of a last op of one unit, and a fill
+       may start on the slots of the entry that moves to the send area next.
+       Those slots stay busy when that entry moves. The next channel is
+       picked for both outcomes of a start, and the start selects one.
+     - 13 units in 13 cycles at 104 bytes, 8.0 at 256 bytes; the kept slots
+       after the design review; the two picks because the start came 58 ps
+       late through the pick in the first ECO layout
+   * - read queue
+     - Six entries instead of four. An op of a channel that is cleared while
+       it waits is marked and leaves at the head without a read, instead of
+       being taken out of the middle of the queue.
+     - each 256-byte payload of a back-to-back run leaves the queue one entry
+       fuller, and four in a row need six; the marking keeps the clear out of
+       the queue's shift, which missed the clock by 50 ps in the first ECO
+       layout
+   * - header values
+     - Taken when the fill's last read is granted instead of when it lands,
+       and each op carries the filler byte from the walker.
+     - a disabling write that also changes the settings must not reach a
+       packet that leaves whole (design review)
+
+An engine packet goes through these steps. The channel is picked a cycle
+ahead of its fill start. The walker then emits one op a cycle, with a skip
+cycle after each 16-byte op, so a fill of n 8-byte units takes n cycles. An
+op leaves the read queue when the buffer grants it, which row writes can
+hold back, and lands in the packet's staging slots three cycles later. When
+the last op is granted, the header values are taken and the packet may ask
+for its gap. The marker takes the next slot that the scheduler gives it,
+runs down the header path, and at the FIFO exit the egress takes the
+packet's beats from the send slots, one a cycle. At 8-byte payloads in
+steady state a fill starts every two cycles, each in the slots that the
+packet two places ahead has just left.
+
+The change adds 1,559 synthesized cells (78,274 against 76,715), of which
+1,176 are registers, mostly the eight packet headers of 135 bits and the
+read queue, and 450.0 um2 of area, which is 0.51% of the frozen core. By
+ideal clocks its worst path is 83 ps longer than release 1.0's (-181.5
+against -98.6 ps), and the layout estimate meets the clock with 1.0 ps to
+spare.
 
 Host port and timestamp
 -----------------------
@@ -1177,6 +1347,46 @@ cells, and the design is off the planned size by about 6,000 cells with it.
 With two engines the count is about 92,000 and with three about 108,000.
 One engine limits repacketized TDM to 8 bytes a cycle and eight channels.
 The outline follows from the measured cell area (section Floorplan).
+
+Release 1.1 as an ECO
+---------------------
+
+Release 1.1 is made on the routed database of release 1.0, so that the rest
+of the layout keeps its placement, its clock tree and its timing. The RTL,
+testbench and flow of release 1.0 stay as they are, and ``make route`` still
+rebuilds its database. The RTL and testbench changes are patches in
+``eco/``, and each ECO step is a make target that saves its database in
+``build/pws_eco``.
+
+#. ``eco-src`` copies ``rtl/`` and ``tb/`` and applies the patches, and
+   ``eco-synth`` synthesizes the patched copy with release 1.0's script.
+#. Register outputs, macro outputs and input ports keep their names between
+   the new netlist and the released layout. Every end (a register's input,
+   a clock gate's enable, a macro input or an output port) of the new
+   netlist is compared by value with the released layout's netlist, over
+   random values of those sources. The ends that differ, the registers that
+   are new and those that are gone make the patch.
+#. ``6_1_cones``: the new netlist's fan-in cones of those ends are copied
+   into the database under new names and joined to the existing sources by
+   name. New registers become scan flops, registers that are gone are
+   removed, and the gates left driving nothing are swept until none is left.
+#. ``6_2_place``: each new cell starts at the centroid of what it connects
+   to, and an incremental global placement spreads the new cells with every
+   old cell locked before they are legalized.
+#. ``6_3_tree``: new flops hang on the nearest leaf of their clock, behind
+   their clock gate, join the scan chain nearest them and take ``scan_en``
+   from the nearest leaf of its tree.
+#. ``6_4``: a first route, extraction, and repair of setup and hold in both
+   modes at SS, TT and FF on the extracted wires, as release 1.0's ECO stage
+   does.
+#. ``6_5``: incremental routing, then fill, extraction, the final report,
+   the netlist and the GDS as release 1.0 makes them.
+
+The sign-off configuration of release 1.1 (``signoff/pws_eco.toml``)
+includes the same limits, names the patched copy as its design and holds the
+outline, the ports, the pins and their order to release 1.0's final
+database. Placement, the netlist and the clock tree change where the patch
+replaces the engine's logic, so they are not frozen.
 
 Targets
 -------

@@ -1,0 +1,203 @@
+Release 1.1: engine rate at small outgoing payloads
+===================================================
+
+Release 1.1 is the engine of the specification's section Engine rate in
+release 1.1, brought into the routed database of release 1.0 as a functional
+ECO. The RTL and testbench changes are ``eco/rtl.patch`` and
+``eco/bench.patch``, which ``make eco-src`` applies to a copy in
+``build/pws_eco/src``. The frozen RTL, testbench and flow are unchanged, so
+``make route`` still rebuilds release 1.0.
+
+The change starts from the third attempt of the record Engine rate at small
+outgoing payloads (beat slots with one gap for each packet, kept there as
+``runs/engine_beat_slots.patch``) and adds two entries to the engine's read
+queue. The design review then found a slot-sharing fault, a host wait and a
+settings race at the disabling write (DR-29 to DR-33), which were fixed, and
+the first ECO layouts asked for two changes of structure that keep the
+function: the next channel is picked for both outcomes of a start, and a
+cleared op is marked in the read queue instead of being taken out of it.
+The host slot was moved ahead of markers, which also took ``out_ready`` out
+of its decision (the path to ``host_idle`` missed by 12.2 ps at sign-off).
+Nothing else in the RTL changes.
+
+Rate at every payload size
+--------------------------
+
+``make eco-engine-rates`` runs ``engine_sizes`` once for each outgoing
+payload size, with the windows that the specification gives. Payload bytes a
+cycle, with the bound of the specification in the header of each column:
+
+======= ======== ============ ========= ========= ========= ============
+payload drained  refilled     refilled  refilled  refilled  under dips
+        min(8,   1 at a time  2         3         4         (ready share)
+        P/2)
+======= ======== ============ ========= ========= ========= ============
+8       4.0000   3.7101       3.7101    3.7101    3.7101    3.3393 (0.806)
+16      8.0000   6.9189       6.9189    6.9189    6.9189    6.2190 (0.801)
+32      8.2712   8.0000       8.0000    8.0000    8.0000    8.0000 (0.794)
+64      8.0721   8.0000       8.0000    8.0000    8.0000    8.0000 (0.799)
+104     8.0000   8.0000       8.0000    8.0038    8.0000    8.0077 (0.803)
+128     8.0000   8.0000       8.0000    8.0000    8.0000    8.0039 (0.803)
+256     8.0000   8.0000       8.0000    8.0000    8.0000    8.0000 (0.799)
+======= ======== ============ ========= ========= ========= ============
+
+Every figure meets its bound: min(8, P/2) while the ring drains, and
+min(8, 256 / (512/P + 5)) while it is refilled, which is 3.71 at 8 bytes and
+6.92 at 16 bytes. The refilled figures at 8 and 16 bytes land on that bound
+exactly, since every start slot is then taken by a marker or by an incoming
+packet. Figures a little over 8 come from the egress: the first packets of a
+window can leave late behind the ring's first fill.
+
+The run ``engine_sizes_small`` holds the refilled cases to min(8, P/2) as the
+specification's first bound states it, and fails at 8 and 16 bytes::
+
+  BENCH ERROR 2995.9 ns: an engine moved 3.7101 payload bytes per cycle at 8-byte payloads, refilled 1 at a time, expected 4.0000
+  BENCH ERROR 2647.4 ns: an engine moved 6.9189 payload bytes per cycle at 16-byte payloads, refilled 1 at a time, expected 8.0000
+
+Both are listed misses. With one marker for each engine packet, the slots
+that incoming packets take are lost to the engine, so no engine of this
+architecture passes them (specification, section Engine rate in release
+1.1). The run of release 1.0, ``engine_small``, still asks 8 bytes a cycle
+at 8-byte payloads and now gives 3.71. That would be 1.35 G engine packets a
+second against one start every two cycles, so it cannot be met in this
+architecture either.
+
+Measurement windows
+-------------------
+
+The first version of the run measured 160 packets after the first 16, as
+``engine_small`` does. Two kinds of window error showed up, neither of them
+in the engine:
+
+- At 104 bytes refilled in pairs it gave 7.9846. The walker was idle only in
+  the skip cycles after its two-unit ops (a probe on the engine, not kept),
+  so the engine kept 8 bytes a cycle. A window of packets that is not a
+  whole number of refill rounds starts and ends at different phases of the
+  incoming pairs, which hold the slots. Windows are now a whole number of
+  refill rounds, at least 640 packets, where 104 bytes gives 8.0000.
+- Under dips, a window that ends at a packet whose first beat met a low
+  ``out_ready`` comes out a few cycles long (7.9503 at 32 bytes, 7.9984 at
+  256 bytes). The window now opens and closes at packets with no low cycle
+  in the 8 cycles before them.
+
+Checks of release 1.0's runs in the patched testbench
+-----------------------------------------------------
+
+All twelve runs of the design's bench pass on the patched copy, as do
+``make eco-xcheck`` and the extra bench of the sign-off configuration. One
+check of ``engine_rate`` was moved. It fails when an engine seems to move
+more than 8.05 payload bytes a cycle over the seven packets of a round, and
+the patched engine gave 8.17 at 256 bytes. The first packet of each round
+left at cycle 78, the others every 32 cycles from 106, because its reads
+wait behind the row writes of the round's own incoming packets while the
+walker goes on into the read queue. The walker's fills start every 32
+cycles, so the engine itself never went faster than 8 bytes a cycle. The
+upper bound is now taken from the second packet of each round on (8.0 at
+256 bytes), and the lower bound is still taken over all seven.
+
+Latency of plain packets
+------------------------
+
+``make eco-latency`` runs the released RTL and the patched RTL with the
+same testbench on the same seeds. It compares the latency of every plain
+packet less the edges with ``out_ready`` low after it entered, so that
+packets that met backpressure count as well. Over seeds 1 to 120 of
+``random``, with and without spells of 1 to 4 cycles, and seeds 1 to 40 of
+``line_rate`` with one-cycle dips:
+
+=============================== =============== ===============
+runs                            release 1.0     release 1.1
+=============================== =============== ===============
+random, 120 seeds               13, 38 late     13, 27 late
+random with spells, 120 seeds   13, 45 late     13, 51 late
+line rate with dips, 40 seeds   13, 2,339 late  13, 2,339 late
+random with spells, seeds 121
+to 500                          13, 136 late    13, 148 late
+=============================== =============== ===============
+
+Each cell gives the longest latency less stalled edges and the packets after
+cycle 12. No packet is later than 13 in either release, and every late
+packet is the listed case of a first beat that transfers at an edge where
+``out_ready`` is low. Single runs differ both ways (the patched RTL is later
+in 47 of the 280 runs and earlier in 50), because engine packets that leave
+at other times change the course of the rest of a run. With spells, the
+patched RTL has about 10% more such packets (199 against 181 over 500
+seeds). The target fails on that family, and this is listed as a miss: an
+engine packet holds the egress register more often, so a dip at a first
+beat's edge meets a held beat more often. The sustained workload keeps 0.5
+packets a cycle.
+
+Mutants
+-------
+
+The sign-off configuration of the ECO draws mutants from the three changed
+modules only (``[[mutants.keep]]`` on the others, which release 1.0's sign-off
+drew from). Its first run caught 25 of 30 and 18 of 20 in control, one short
+of the 26 that the bar asks. Two survivors got better tests in
+``engine_sizes``:
+
+- survivor 27, ``pws_repack.sv`` line 93, which clears the ring of the
+  neighbouring channel when a channel is written. A channel is now set up
+  again with payload in its ring while its neighbour stays enabled.
+- survivor 15, ``entry_beats`` of entry 4 stuck at 0 in bit 0, which charges
+  a marker one beat short. Engine packets of three beats now run among
+  100-byte plain packets on a segment without a control word, which never
+  grow, and every plain packet must leave at cycle 11.
+
+Each new step was seen to fail on its mutant, built by hand in a copy of the
+RTL::
+
+  BENCH ERROR 12567.1 ns: engine packet of engine 0 channel 1 differs
+  BENCH ERROR 11540.7 ns: beside 16 engine packets, 384 plain packets left by cycle 12, expected all at 11
+
+Three survivors are argued equal to the design, not proved:
+
+- survivor 25 inverts the reset value of ``ch_last_l`` of channel 0. The
+  control word takes L from there only for a packet built from an admitted
+  payload, and every admission writes it first.
+- survivor 93 (control) holds ``!entry_dead`` at 1 in ``request_next_valid``.
+  An entry becomes dead only while it is not yet assured, and a cleared op
+  never assures its entry, so a dead entry is never assured and the term is
+  redundant.
+- survivor 90 (control) holds ``send_done`` at 0 in ``out_moved``. That term
+  masks ``packet_valid`` for the cycle after a packet's last beat, while the
+  next header is loaded. With one engine, markers come at most every two
+  cycles, so the egress never asks for the next packet's first beat in that
+  cycle.
+
+Synthesis
+---------
+
+The patched copy gives 78,274 synthesized cells against 76,715, 30,485
+registers against 29,309 and 52,861.3 um2 against 52,411.3 (from the same
+script), so the change adds 450.0 um2, 0.51% of the core. By ideal clocks the
+worst slack is -181.5 ps against -98.6 ps, and the layout estimate meets the
+clock with 1.0 ps to spare. Before the two changes of structure it gave
+80,505 cells and -136.3 ps by ideal clocks, but the ECO layout missed by
+57.8 ps on the pick of the next channel and by 49.6 ps on the read queue's
+compaction behind a clear.
+
+Design review
+-------------
+
+The change was reviewed before its layout (``doc/design_review.rst``,
+DR-29 to DR-33). The review's own runs, kept in its copy and not in the
+repository because they read signals inside the design, showed the faults,
+and each fix has a run of the patched bench:
+
+- DR-29, a packet that left with another channel's payload when 256-byte and
+  8-byte packets of one engine shared the staging slots. The review's two
+  runs passed after the fix, and ``engine_sizes`` now carries both cases.
+- DR-30, a host read that waited 526 cycles behind an engine sending 8-byte
+  packets. It now takes 34 cycles, as with the slice idle.
+- DR-31, a disabling write that also changed ``rtp_out`` and the filler
+  byte reached packets that left whole. The new step of ``buffer`` fails on
+  release 1.0's RTL (first at 16,049.5 ns, an engine packet of channel 0
+  that differs) and passes on the patched copy. The
+  review's own run of it also failed on the RTP timestamp, because the
+  testbench masked the timestamp by the channel's new ``rtp_out``; it now
+  masks by the packet's own.
+- DR-32, the engine runs' windows, and DR-33, the documents.
+
+All seven payload sizes pass ``engine_sizes`` with long windows on seeds
+1 to 4, and ``make eco-xcheck`` passes.
