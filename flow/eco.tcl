@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
 # The ports keep the 2 ps that port_hold_margin adds on top.
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_setup eco -setup_margin 2 {*}$repair_setup_options
+set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 2}]
+repair_setup eco -setup_margin $setup_margin {*}$repair_setup_options
 set hold_reserve 6.0
 port_hold_margin
 set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]

@@ -140,10 +140,6 @@ module = "pws_clock_gate"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
-module = "pws_clock_mux"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
 module = "pws_clocking"
 reason = "unchanged since release 1.0"
 
@@ -169,22 +165,6 @@ reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
 module = "pws_packet_fifo"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "pws_reset_sync"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "pws_sram_2048x39"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "pws_sram_256x128"
-reason = "unchanged since release 1.0"
-
-[[mutants.keep]]
-module = "pws_sync"
 reason = "unchanged since release 1.0"
 
 [[mutants.keep]]
