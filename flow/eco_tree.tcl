@@ -193,7 +193,7 @@ dict for {name items} $leaf_flops {
     set parent [[$driver findITerm A] getNet]
     set index 0
     foreach group [split_by_place $items 24] {
-        set twin [odb::dbInst_create $block [$driver getMaster] "${name}_eco_twin_$index"]
+        set twin [odb::dbInst_create $block [$driver getMaster] "${name}_eco_twin_buffer_$index"]
         set output [odb::dbNet_create $block "${name}_eco_twin_$index"]
         $output setSigType CLOCK
         [$twin findITerm A] connect $parent
