@@ -580,14 +580,28 @@ def build(old, new, base, kinds, forced, banned):
     return patch, changed, added, removed, clock_changed, new_cells, gone_cells
 
 
+def bus_of(key):
+    """A register's bus and pin: its name without the last index and the cell suffix."""
+    name, pin = key
+    return re.sub(r"\[\d+\](\$[^.\[\]]*)?$", "", name), pin
+
+
 def write_patch(designs, kinds, folder):
     """The patch from the first set of vectors, checked on the others: an end that differs there
     counts as changed, and a net whose reuse fails there is copied, until no check finds more."""
     (new, base, old), checks = designs[0], designs[1:]
     forced, banned = set(), set()
+    new_ends, _ = new.anchors()
     for attempt in range(8):
         patch, changed, added, removed, clock_changed, new_cells, gone_cells = build(old, new, base, kinds, forced, banned)
         more_forced, more_banned = set(), set()
+
+        # A register bus changes as a whole: the vectors found some bits of the channels'
+        # read positions changed and missed others, whose change needs a rarer condition.
+        changed_buses = {bus_of(key) for key in changed}
+        for key in new_ends:
+            if key not in changed and key not in forced and bus_of(key) in changed_buses:
+                more_forced.add(key)
         for check_new, check_base, check_old in checks:
             old_ends, _ = check_old.anchors()
             for key, net in check_new.anchors()[0].items():
@@ -674,8 +688,11 @@ def main():
     if arguments.check:
         sources = Sources(arguments.seed)
         sys.exit(check(*[Design(netlist, kinds, sources) for netlist in netlists]))
+    # The patch comes from the first set of vectors, and seven more sets check it. With one set
+    # of checks, a fresh seed still found the host slot's two ends changed, which need an engine
+    # asking for a gap and a host access in the same slot.
     designs = []
-    for seed in (arguments.seed, arguments.seed + 1000):
+    for seed in [arguments.seed] + [arguments.seed + 1000 * k for k in range(1, 8)]:
         sources = Sources(seed)
         designs.append([Design(netlist, kinds, sources) for netlist in netlists])
     write_patch(designs, kinds, arguments.out)
