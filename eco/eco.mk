@@ -94,12 +94,14 @@ $(ECO)/6_5_route.odb: $(ECO)/6_4_repair.odb flow/eco_route.tcl $(ECO_LATE) FORCE
 # A second round of repair on the extracted route, with release 1.0's own ECO stage, for the
 # paths that the first round's cells and wires left short. Its setup margin is 10 ps, because
 # sign-off read the copied path from out_ready to in_ready 5.6 ps worse than the flow did
-# (-3.1 against +2.5 ps at SS) with the release's margin of 2 ps.
+# (-3.1 against +2.5 ps at SS) with the release's margin of 2 ps. With that margin sign-off still
+# read the path 12.1 ps worse (-2.2 against +9.9 ps), so out_ready's paths are repaired as if the
+# port's input came 15 ps later.
 $(ECO)/6_5_route.spef: $(ECO)/6_5_route.odb flow/extract.tcl tools/tools.mk FORCE
 	$(call stage,eco_extract_second,EXTRACT_DEF=$(ECO)/6_5_route.def EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
 eco-repair-second: $(ECO)/6_6_eco.odb
 $(ECO)/6_6_eco.odb: $(ECO)/6_5_route.odb $(ECO)/6_5_route.spef flow/eco.tcl $(ECO_LATE) FORCE
-	$(call stage,eco_repair_second,REPAIR_FROM=6_5_route REPAIR_TO=6_6_eco REPAIR_SETUP_MARGIN=10 CORNERS="ss tt ff" $(LAYOUT) flow/eco.tcl)
+	$(call stage,eco_repair_second,REPAIR_FROM=6_5_route REPAIR_TO=6_6_eco REPAIR_SETUP_MARGIN=10 REPAIR_OUT_READY_EXTRA=15 CORNERS="ss tt ff" $(LAYOUT) flow/eco.tcl)
 	@cat $(ECO)/reports/eco_before.txt $(ECO)/reports/eco_changes.txt $(ECO)/reports/eco_route_summary.txt
 
 # fill, extraction, timing reports, netlist and GDS as the release makes them

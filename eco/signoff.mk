@@ -4,7 +4,7 @@
 ECO_SIGNOFF_CONFIG = signoff/pws_eco.toml
 ECO_TARGETS = TARGET_DB=$(ECO)/final.odb TARGET_OFFSETS=$(BUILD)/reports/offsets.txt
 
-.PHONY: eco-signoff eco-signoff-quick eco-targets eco-scan-sim eco-views
+.PHONY: eco-signoff eco-signoff-quick eco-targets eco-scan-sim eco-views eco-offset-table
 
 # CI: lock, design, the patched copy's bench, coverage and mutants of the changed modules
 eco-signoff-quick: $(ECO)/src/sources.sha256
@@ -35,3 +35,7 @@ eco-signoff: $(ECO)/final.gds $(ECO)/reports/final_summary.txt
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi
 
 CI_TARGETS += eco-signoff-quick eco-engine-rates eco-latency-bad eco-xcheck
+
+# doc/clock_offsets_eco.rst from release 1.1's layout, with RUN_NAME naming the run
+eco-offset-table: $(ECO)/final.odb
+	OFFSET_DOC=doc/clock_offsets_eco.rst $(MAKE) --no-print-directory offset-table $(ECO_TARGETS)

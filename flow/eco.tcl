@@ -28,6 +28,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 2}]
+
+# Setup of out_ready's paths can be repaired against a later arrival than the SDC's, where
+# sign-off has read that port's paths later than the flow does.
+if {[info exists ::env(REPAIR_OUT_READY_EXTRA)]} {
+    set_input_delay {*}[at_mean_arrival core_clk] -max [expr {330 + $::env(REPAIR_OUT_READY_EXTRA)}] [get_ports out_ready]
+}
 repair_setup eco -setup_margin $setup_margin {*}$repair_setup_options
 set hold_reserve 6.0
 port_hold_margin
