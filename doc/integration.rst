@@ -18,6 +18,15 @@ reports are in ``build/pws_slice/signoff_full/``. Release 1.0 hands off this
 layout. Its release run, a clean-checkout ``make signoff`` of commit 2bc623e,
 rebuilt the same final DEF and gave the same sign-off figures.
 
+Release 1.1 changes the repacketizer engine by a functional ECO on that
+layout (run 22, ``build/pws_eco/final.odb``, ``make eco``). It keeps the
+outline, the pins and their order, the macros and their clock offsets, so
+the floorplan and the pin table below hold for both. The engine's rate and
+the scheduler's order change at the ports as the interface document
+describes (section Latency and rate). Until release 1.1 is declared, every
+figure here stays release 1.0's. The views of run 22 (``make eco-views``)
+and its port timing against the views check have not been made yet.
+
 Views
 -----
 

@@ -1382,6 +1382,19 @@ rebuilds its database. The RTL and testbench changes are patches in
 #. ``6_5``: incremental routing, then fill, extraction, the final report,
    the netlist and the GDS as release 1.0 makes them.
 
+Because the comparison rests on random values, a register bus counts as
+changed when any of its bits does, and seven more sets of values check the
+patch. ``make eco-check`` compares the patched cones with the new netlist on
+fresh seeds, and the proof of the final netlist against the patched RTL
+(``make eco-equiv``) settles it.
+
+In run 22 the patch changed the inputs of 3,554 registers, added 3,606 and
+removed 2,430 (2,048 of them the send area's data, renamed into beat
+slots), copied 9,240 logic cells and swept 8,187. The routed layout has
+102,012 cells and 18,040 um2 of standard cells against release 1.0's 90,678
+and 16,829 um2. Of the added area, 272 um2 are 4,363 more hold buffers than
+release 1.0 has.
+
 The sign-off configuration of release 1.1 (``signoff/pws_eco.toml``)
 includes the same limits, names the patched copy as its design and holds the
 outline, the ports, the pins and their order to release 1.0's final

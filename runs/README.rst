@@ -242,6 +242,88 @@ cause, the fix and the figures before and after.
      - n/a
      - 16,694
      - 76,355 synthesized, 86,437 placed
+   * - 22a
+     - ECO of ``runs/engine_beat_slots.patch`` on run 20 (one repair round)
+     - routed
+     - -57.7
+     - -282
+     - +5.8 (FF)
+     - 0
+     - 0
+     - n/a
+     - 12,000 cells added, 10,300 removed or swept
+   * - 22b
+     - ECO of the engine with its design review's fixes
+     - routed
+     - -50.2
+     - -1,809
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 18,065
+     - 101,970
+   * - 22c
+     - as 22b, next channel picked for both outcomes of a start, cleared
+       ops marked in the read queue; two repair rounds
+     - routed
+     - -0.1 (sign-off -12.2)
+     - -0.1
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 18,039
+     - 102,076, two input ports without their buffer
+   * - 22d
+     - as 22c, host slot ahead of markers, ports read behind their buffers
+     - routed
+     - +2.5 (sign-off -3.1)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 18,038
+     - 101,827
+   * - 22e
+     - commit c987e73, as 22d with 10 ps of setup kept in the second round
+     - routed
+     - +6.1
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 18,039
+     - 101,827, 22 ends unpatched, 40 names refused by sign-off
+   * - 22f
+     - commit 7fe4139, buffers renamed, register buses patched whole
+     - routed
+     - +8.5
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 18,036
+     - 102,172, the host slot's 2 ends unpatched
+   * - 22g
+     - commit c3ba1a4, patch checked on seven sets of vectors
+     - routed
+     - +9.9 (sign-off -2.2)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 18,040
+     - 102,012
+   * - 22
+     - commit a53eebc, out_ready's paths repaired against 15 ps more input
+       delay in the second round
+     - routed
+     - +8.1 (sign-off +8.6)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 18,040
+     - 78,274 synthesized, 102,012 routed
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -272,3 +354,5 @@ Records
 * `Layout of the corrected RTL <corrected_rtl.rst>`_ (runs 12 to 19)
 * `Channel reconfiguration with traffic in flight <reconfiguration.rst>`_
 * `Layout of the slot decision change <slot_decision.rst>`_ (runs 20a and 20)
+* `Release 1.0 <release_1_0.rst>`_ (run 20, its sign-off and listed misses)
+* `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g and 22)

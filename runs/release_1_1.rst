@@ -177,6 +177,131 @@ clock with 1.0 ps to spare. Before the two changes of structure it gave
 57.8 ps on the pick of the next channel and by 49.6 ps on the read queue's
 compaction behind a clear.
 
+ECO layouts (runs 22a to 22)
+----------------------------
+
+``make eco`` starts from release 1.0's routed database (run 20) and the
+synthesized patched copy (section Release 1.1 as an ECO of the
+specification). Run 22 changed these ends and cells::
+
+  ends compared by value                32,269 (31,082 in release 1.0)
+  registers                             3,349 changed, 3,606 added, 2,430 removed
+                                        (2,048 of them the send area's data, renamed
+                                        into beat slots); 6,967 pins reconnected
+  clock gates                           12 added, 1 removed
+  cells added by the cones              12,858 (9,240 logic)
+  cells swept                           8,187 (5,904 logic, 1,992 buffers and
+                                        inverters, 246 hold buffers, 45 tree cells)
+  new cells, start to legal place       9.65 um on average, 146.5 um at most
+  changed region (90% of new cells)     (97.1, 6.8) to (306.3, 81.8) um,
+                                        utilization 42.3% before, 54.2% after
+  tree                                  201 buffers added, 3,606 flops on leaves
+  scan                                  3,606 flops stitched into the 18 chains,
+                                        3,618 scan_en pins on the existing tree
+
+The changed region lies under the TDM buffer's SRAMs, where the engine was.
+Legalized at their start points alone, the new cells left 0.9% of the die
+over routing capacity and 7,233 router markers after 19 minutes (run 22a's
+trials), so the placer spreads them at a target density of 0.6 with every
+old cell locked. The first global route had an overflow of 31 at its
+tightest spot (119% of what detailed routing can fill, at 304.4, 108.3 um),
+and the final route none.
+
+Setup at SS before and after each step of the runs, in ps (flow's figures on
+extracted wires; sign-off's where named):
+
+======= ============== ============== ============== =====================
+run     before repair  first round    second round   final
+======= ============== ============== ============== =====================
+22a     -821.0         -63.4          none           -57.7
+22b     n/a            -57.8          none           -50.2
+22c     n/a            -17.3          -0.1           -0.1, sign-off -12.2
+22d     n/a            -9.3           +2.5           +2.5, sign-off -3.1
+22e     n/a            -9.3           +6.1           +6.1
+22f     n/a            n/a            n/a            +8.5
+22g     -761.5         -8.4           +9.9           +9.9, sign-off -2.2
+22      -761.5         -8.4           +8.1           +8.1, sign-off +8.6
+======= ============== ============== ============== =====================
+
+- 22a and 22b missed on the walker's pick of the next channel behind a
+  start (copy_ptr to start_width, 26 levels and a launch clock 71 ps late)
+  and on the read queue's compaction behind a clear (config_channel_select
+  to the queue, 25 levels). Both were changed in the RTL without changing
+  the function (section Synthesis above).
+- 22c missed on ``out_ready`` to ``host_idle``, a path that the copied cone
+  of the host slot's decision carried across the die, and two input ports
+  (``in_valid``, ``in_eop``) fed copied logic without their port buffer,
+  which sign-off's electrical check failed. The host slot now goes ahead
+  of markers, which takes ``out_ready`` out of it, and the cones read a
+  port behind its buffer.
+- 22d missed at sign-off by 3.1 ps on ``out_ready`` to ``in_ready``, where
+  the flow read +2.5 ps. The second round now keeps 10 ps in hand.
+- A first trial of run 22 (22e) named each added leaf buffer like its net,
+  which sign-off's netlist reader refused (40 names). The buffers now carry
+  their own names.
+- The patch rests on random vectors, so the project's check of the patched
+  cones against the new netlist (``make eco-check``) was run on fresh seeds.
+  On 22e it found 22 ends unpatched (bits of the channels' read positions,
+  ``ch_read_offset`` and ``ch_read_row``, whose change needs a rare
+  condition), and on the next trial (22f) seed 4 found the host slot's two
+  ends (an engine asking for a gap and a host access in the same slot). A
+  register bus now counts as changed when any of its bits does, and seven
+  sets of vectors check the patch instead of one, which took the patch from
+  3,349 to 3,554 changed ends. Run 22g is the first with both, and the proof
+  of its netlist against the patched RTL (``make eco-equiv``) is what
+  settles it.
+- 22g missed at sign-off by 2.2 ps on ``out_ready`` to ``in_ready``, where
+  the flow read +9.9 ps: sign-off reads this port's paths about 12 ps later
+  at SS than the flow does. Run 22's second round repairs ``out_ready``'s
+  paths as if the port's input came 15 ps later. The cause of the gap, the
+  reference of the port budgets at SS, is not mended in the flow.
+
+Checks of run 22
+----------------
+
+Run 22 (commit a53eebc, final DEF 6f555370b3fd6319) was checked with the
+sign-off command's groups slack, electrical, equiv and frozen, and with every
+project script that release 1.0's sign-off runs::
+
+  PASS  frozen       4 of 4 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        48 of 48 items passed
+  figures: period_ns=0.7407 setup_slack_ns=0.008572 hold_slack_ns=0.007425
+
+  TARGET core_clk_skew 55.03 ps (at most 60) met
+  TARGET core_clk_insertion 375.55 ps (at most 380) met
+  TARGET clock_offsets 77.13 ps (at most 100) met
+  TARGET gray_bus_skew 91.48 ps (at most 740.7) met
+  TARGET gray_bus_skew 46.48 ps (at most 740.7) met
+  TARGET hold_buffer_area 2.56 % (under 7) met
+  TARGET slvt_cells 4.66 % (at most 25) met
+  TARGET idle_power 4.30 % (at most 15) met
+  targets: every target met or pending, and every damaged case missed
+
+``make eco-scan-sim`` shifts all 18 chains (30,475 flops, 133 to 2,275 a
+chain), ``make eco-equiv`` proves the routed netlist equal to the patched
+RTL in 39 s, and ``make eco-check`` finds no end of the patched cones that
+differs from the new netlist on seeds 2 to 6. Skew and insertion delay pass
+with little room (55.0 of 60 ps and 375.6 of 380 ps, against 38.0 and 358.2
+ps in release 1.0). ``doc/clock_offsets_eco.rst`` gives the offsets of run
+22, all early and within 38.7 to 77.1 ps at SS.
+
+The whole sign-off run was made on run 22g (commit c3ba1a4), which differs
+from run 22 only in the second round of repair. It passed lock, design,
+size, placement, structure, grid, frozen, equiv, crossings, LVS, macros,
+coverage (99.5% of lines, 98.0% of branches), parasitics, electrical,
+corners, bench, rtl and power, and failed slack::
+
+  FAIL  slack        47 of 48 items passed
+        fail setup/func/SS: -0.002223 ns (at least 0), out_ready to u_ingress.ready$_DFF_PN0_/D; 1 of 62039 endpoints miss
+
+Its remaining checks (routing, DRC, clocks, the SDC groups, gate
+simulation, IR, mutants, goals, levels and the record) had not finished
+when this record was written, and are not reported here. No whole sign-off
+run has been made on run 22, and no clean-checkout ``make signoff`` of
+either release with the ECO.
+
 Design review
 -------------
 
