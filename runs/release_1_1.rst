@@ -291,13 +291,14 @@ The whole sign-off run was made on run 22g (commit c3ba1a4), which differs
 from run 22 only in the second round of repair. It passed lock, design,
 size, placement, structure, grid, frozen, equiv, crossings, LVS, macros,
 coverage (99.5% of lines, 98.0% of branches), parasitics, electrical,
-corners, bench, rtl and power, and failed slack::
+corners, bench, rtl, power and IR (0.66% on VDD, 0.62% on VSS), and failed
+slack::
 
   FAIL  slack        47 of 48 items passed
         fail setup/func/SS: -0.002223 ns (at least 0), out_ready to u_ingress.ready$_DFF_PN0_/D; 1 of 62039 endpoints miss
 
 Its remaining checks (routing, DRC, clocks, the SDC groups, gate
-simulation, IR, mutants, goals, levels and the record) had not finished
+simulation, mutants, goals, levels and the record) had not finished
 when this record was written, and are not reported here. No whole sign-off
 run has been made on run 22, and no clean-checkout ``make signoff`` of
 either release with the ECO.
