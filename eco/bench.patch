@@ -19,13 +19,15 @@ index 76c0239..93a3064 100644
          ch.built.push_back(packet);
          counters[ENGINE_PACKETS]++;
 diff --git a/tb/pws_tb.sv b/tb/pws_tb.sv
-index d787799..4dff669 100644
+index d787799..310e791 100644
 --- a/tb/pws_tb.sv
 +++ b/tb/pws_tb.sv
-@@ -302,6 +302,10 @@ module pws_tb;
+@@ -302,6 +302,12 @@ module pws_tb;
    bit held;
    longint show_cycle;
    longint ready_low_last;
++  longint egress_idle_last;
++  longint engine_sop_last;
 +  bit ready_low_log;
 +  longint ready_low_total;
 +  longint ready_low_upto[longint];
@@ -33,16 +35,18 @@ index d787799..4dff669 100644
    pws_packet receiving;
    bit receiving_active;
    bit in_engine_packet;
-@@ -324,6 +328,8 @@ module pws_tb;
+@@ -324,6 +330,10 @@ module pws_tb;
      held = 0;
      receiving_active = 0;
      ready_low_last = 0;
++    egress_idle_last = 0;
++    engine_sop_last = -2;
 +    ready_low_log = 0;
 +    ready_low_total = 0;
      in_engine_packet = 0;
      last_egress_cycle = 0;
      last_plain_tag = 0;
-@@ -376,8 +382,13 @@ module pws_tb;
+@@ -376,8 +386,13 @@ module pws_tb;
            spell_left--;
          end
        endcase
@@ -57,16 +61,44 @@ index d787799..4dff669 100644
  
        #(core_skew);
        if (held && core_rst_n) begin
-@@ -448,6 +459,8 @@ module pws_tb;
+@@ -392,6 +407,8 @@ module pws_tb;
+       if (!core_rst_n && out_valid === 1'b1)
+         fail("out_valid high during core reset");
+       valid_seen = out_valid === 1'b1 && core_rst_n;
++      if (!valid_seen)
++        egress_idle_last = core_cycle;
+       if (valid_seen && !held)
+         show_cycle = core_cycle + 1;
+       sop_seen = out_sop;
+@@ -417,6 +434,16 @@ module pws_tb;
+       receiving.cycle_out = show_cycle;
+       in_engine_packet = meta_seen[63:40] == 0;
+       model.counters[TX_PACKETS]++;
++
++      // An engine packet leaves at most every two cycles. After a dip of out_ready the egress
++      // may still send beats that waited behind its register, so the spacing is checked only
++      // once the egress has been idle with out_ready high ever since.
++      if (in_engine_packet) begin
++        if (core_cycle - engine_sop_last < 2 && egress_idle_last >= ready_low_last)
++          fail($sformatf("engine packets left at cycles %0d and %0d with out_ready high since the egress was idle, expected at most one every two cycles",
++                         engine_sop_last, core_cycle));
++        engine_sop_last = core_cycle;
++      end
+       egress_sops.push_back(core_cycle);
+       egress_engine.push_back(in_engine_packet);
+     end
+@@ -447,7 +474,10 @@ module pws_tb;
+   pws_packet pending[$];
    pws_packet awaiting[$];
    pws_packet seen_engine[int][$];
++  int engine_order[$];
    longint latency_max;
 +  longint latency_all_max;
 +  longint latency_all_late;
    longint latency_count;
    longint engine_payload_bytes;
    int engine_last_stamp[int];
-@@ -488,7 +501,20 @@ module pws_tb;
+@@ -488,7 +518,20 @@ module pws_tb;
    // latency from the cycle of the first ingress beat to the first egress beat
    function automatic void check_latency(pws_packet expected, pws_packet seen);
      longint latency;
@@ -87,7 +119,15 @@ index d787799..4dff669 100644
      if (ready_low_last <= expected.cycle_in) begin
        latency_count++;
        if (latency > latency_max)
-@@ -606,11 +632,12 @@ module pws_tb;
+@@ -594,6 +637,7 @@ module pws_tb;
+       return;
+     end
+     seen_engine[stimulus.channel_of_label[key]].push_back(seen);
++    engine_order.push_back(stimulus.channel_of_label[key]);
+     match_engine(stimulus.channel_of_label[key]);
+   endfunction
+ 
+@@ -606,11 +650,12 @@ module pws_tb;
      while (seen_engine.exists(index) && seen_engine[index].size() > 0 && channel.built.size() > 0) begin
        expected = channel.built.pop_front();
        seen = seen_engine[index].pop_front();
@@ -104,7 +144,7 @@ index d787799..4dff669 100644
          stamp = {seen.data[12], seen.data[13], seen.data[14], seen.data[15]};
          if (timestamp_known && engine_last_stamp.exists(index) && int'(stamp - engine_last_stamp[index]) < 0)
            fail($sformatf("RTP timestamp of engine %0d channel %0d went back from %0d to %0d",
-@@ -1442,6 +1469,8 @@ module pws_tb;
+@@ -1442,6 +1487,8 @@ module pws_tb;
      logic [31:0] value;
      latency_max = 0;
      latency_count = 0;
@@ -113,7 +153,7 @@ index d787799..4dff669 100644
      engine_payload_bytes = 0;
      timestamp_known = 0;
      ts_rate_tb = 0;
-@@ -1476,6 +1505,8 @@ module pws_tb;
+@@ -1476,6 +1523,8 @@ module pws_tb;
               model.counters[0], model.counters[1], model.counters[2], model.counters[3], model.counters[4], model.counters[5],
               model.counters[6], model.counters[7], model.counters[8], model.counters[9], model.counters[10], model.counters[11]);
      $display("latency checked on %0d plain packets, longest %0d cycles", latency_count, latency_max);
@@ -122,7 +162,15 @@ index d787799..4dff669 100644
      if (errors == 0) begin
        $display("BENCH PASS");
      end
-@@ -1789,6 +1820,11 @@ module pws_tb;
+@@ -1768,6 +1817,7 @@ module pws_tb;
+     real worst;
+     real best;
+     int last;
++    int first;
+     start_run();
+     for (int c = 0; c < 7; c++) begin
+       setup_channel(0, c, 32, 32, 8 * c, 2, 1, 1, 16'($urandom()));
+@@ -1789,6 +1839,11 @@ module pws_tb;
          rate = 276.0 * 6.0 / real'(starts[6] - starts[0]);
          if (rate < worst)
            worst = rate;
@@ -134,7 +182,33 @@ index d787799..4dff669 100644
          if (rate > best)
            best = rate;
        end
-@@ -1889,6 +1925,267 @@ module pws_tb;
+@@ -1800,6 +1855,25 @@ module pws_tb;
+     if (best * 256.0 / 276.0 > 8.05)
+       fail($sformatf("an engine moved %0.2f payload bytes per cycle, more than its 8", best * 256.0 / 276.0));
+ 
++    // The second round is in every ring long before the first round's fills are done, so each
++    // channel still holds payload when its turn comes round again. Fills in turn then go round
++    // the seven channels twice in the same order.
++    step("seven channels of one engine with two payloads each take their fills in turn");
++    first = engine_order.size();
++    for (int round = 0; round < 2; round++)
++      for (int c = 0; c < 7; c++)
++        send(stimulus.tdm_packet(10 + c), 0);
++    drain();
++    if (engine_order.size() - first != 14)
++      fail($sformatf("two payloads on each of seven channels gave %0d engine packets, expected 14",
++                     engine_order.size() - first));
++    for (int k = 0; k < 14 && first + k < engine_order.size(); k++)
++      if (engine_order[first + k] != k % 7) begin
++        fail($sformatf("engine packet %0d of two rounds came from channel %0d, expected channel %0d in turn",
++                       k, engine_order[first + k] % 8, k % 7));
++        break;
++      end
++
+     step("wrap 65535 to 0 on receive and on the engine's own numbers");
+     last = engines - 1;
+     setup_channel(last, 7, 4, 8, 60, 4, 0, 1, 16'd65534);
+@@ -1889,6 +1963,293 @@ module pws_tb;
      drain();
    endtask
  
@@ -357,7 +431,8 @@ index d787799..4dff669 100644
 +  // word. No plain packet can grow, so the egress never runs behind, and every plain packet
 +  // leaves at cycle 11: an engine packet may only take a gap that the scheduler opened for it.
 +  // A channel is then set up again while payload waits in its ring and its neighbour stays
-+  // enabled, which must empty the ring.
++  // enabled, which must empty the ring, and a write of CH_CTRL that leaves a channel enabled
++  // must keep it.
 +  task automatic engine_beside_plain();
 +    longint start;
 +    longint starts[$];
@@ -397,12 +472,37 @@ index d787799..4dff669 100644
 +    drain();
 +    for (int c = 0; c < 2; c++)
 +      host_check(ADDR_CHANNELS + 20'(32 * c + 'h18));
++
++    // Each channel holds half of a 64-byte packet when its CH_CTRL is written again with the
++    // channel left enabled, which must keep the ring. Channels 2 to 7 are disabled at the end.
++    step("CH_CTRL written again on every channel left enabled, with payload in its ring");
++    for (int c = 0; c < 8; c++) begin
++      add_segment(30 + c, 60 + c, 2'd2, 1, 1, 1, 1, 1, 0, c);
++      setup_channel(0, c, 4, 8, 8 * c, 8, 1, 1, 16'($urandom()));
++    end
++    for (int c = 0; c < 8; c++)
++      send(stimulus.tdm_packet(30 + c), 0);
++    drain();
++    for (int c = 0; c < 8; c++) begin
++      host_write(ADDR_CHANNELS + 20'(32 * c), model.channels[0][c].ctrl_word());
++      host_check(ADDR_CHANNELS + 20'(32 * c + 'h18));
++    end
++    for (int i = 0; i < 3; i++)
++      for (int c = 0; c < 8; c++)
++        send(stimulus.tdm_packet(30 + c), 0);
++    drain();
++    for (int c = 0; c < 8; c++) begin
++      host_check(ADDR_CHANNELS + 20'(32 * c + 'h14));
++      host_check(ADDR_CHANNELS + 20'(32 * c + 'h18));
++    end
++    for (int c = 2; c < 8; c++)
++      host_write(ADDR_CHANNELS + 20'(32 * c), 32'd0);
 +  endtask
 +
    task automatic test_engine_small();
      int sizes[5] = '{1, 2, 4, 8, 13};
      real rate;
-@@ -2076,7 +2373,7 @@ module pws_tb;
+@@ -2076,7 +2437,7 @@ module pws_tb;
    // resize is set. Channel 1 (segment 100) and plain packets of segment 2 run all along. With a
    // stall, out_ready is held low from packet cut until the new label and sizes are written.
    task automatic reconfigure_in_flight(int cut, int delay, bit resize, bit stall, int in_units, int out_units,
@@ -411,7 +511,7 @@ index d787799..4dff669 100644
      pws_channel victim;
      pws_packet burst[$];
      pws_packet last;
-@@ -2124,6 +2421,11 @@ module pws_tb;
+@@ -2124,6 +2485,11 @@ module pws_tb;
      // The model takes the disable only once the write has completed, so that it admits every
      // packet of the burst that entered before. The slice admits a first part of those.
      ctrl = victim.ctrl_word() & ~32'd1;
@@ -423,7 +523,7 @@ index d787799..4dff669 100644
      ahb_access(1, ADDR_CHANNELS, ctrl);
      if (host_status != HOST_OKAY)
        fail("write of CH_CTRL disabling channel 0 failed");
-@@ -2325,6 +2627,11 @@ module pws_tb;
+@@ -2325,6 +2691,11 @@ module pws_tb;
      reconfigure_in_flight(4, 0, 1, 1, 4, 12, 12);
      reconfigure_in_flight(11, 8, 1, 1, 8, 16, 12);
      reconfigure_in_flight(11, 32, 1, 1, 4, 12, 12);
@@ -435,7 +535,7 @@ index d787799..4dff669 100644
    endtask
  
    // ------------------------------------------------------------------
-@@ -3337,12 +3644,17 @@ module pws_tb;
+@@ -3337,12 +3708,17 @@ module pws_tb;
    // ------------------------------------------------------------------
  
    task automatic run_test(string name);

@@ -165,6 +165,43 @@ Three survivors are argued equal to the design, not proved:
   cycles, so the egress never asks for the next packet's first beat in that
   cycle.
 
+A later run of the check on the same RTL, after the draw had changed with
+the final patch, left survivors 21, 26 and 29 besides the three argued
+above, which that draw numbers 27 (survivor 25 above), 90 and 93. These
+three got better tests, and the check then caught 29 of 30 and 18 of 20 in
+control (``signoff run signoff/pws_eco.toml --only mutants`` on the patched
+bench of the commit that follows 306fac5):
+
+- survivor 21 holds ``!eng_eop`` at 1 in the load of the engine's output
+  beat. The first beat of the next packet is then loaded in the cycle in
+  which the last beat of the one before leaves, so two 8-byte engine packets
+  whose markers wait together at the FIFO exit behind an incoming packet
+  leave in consecutive cycles. The egress monitor now checks that engine
+  packets leave at most every two cycles once the egress has been idle with
+  ``out_ready`` high ever since. Before that, beats that waited behind the
+  egress register during a dip may follow each other.
+- survivor 26 holds ``3'(c) >= turn`` at 1 for channel 5 in the pick of the
+  next channel that is made while no fill starts. After its own start,
+  channel 5 then takes every fill for as long as it holds payload.
+  ``engine_rate`` now sends two payloads to each of its seven channels, and
+  the engine packets must come round the channels twice in the same order.
+- survivor 29 compares the channel of a register write with 3 where it
+  should compare with 2 in ``request_enabled``, so a write of ``CH_CTRL``
+  that leaves channel 2 enabled clears its ring. ``engine_sizes`` now writes
+  ``CH_CTRL`` again on each of the eight channels while it holds half a
+  packet, and reads ``CH_STATUS`` back. Only the drawn mutant (the loop's
+  third pass) was built; that the step also catches the fault in the other
+  passes is argued.
+
+Each new check was seen to fail on its mutant, built by hand in a copy of
+the RTL, and the unchanged patched copy passes ``make eco-bench``, ``make
+eco-engine-rates``, ``make eco-xcheck`` and the extra bench with the same
+figures as before::
+
+  BENCH ERROR 972.7 ns: engine packets left at cycles 1314 and 1315 with out_ready high since the egress was idle, expected at most one every two cycles
+  BENCH ERROR 4327.9 ns: engine packet 6 of two rounds came from channel 5, expected channel 6 in turn
+  BENCH ERROR 15881.7 ns:  read of 0x02058 returned 00000000, expected 00000011
+
 Synthesis
 ---------
 
