@@ -170,7 +170,7 @@ the final patch, left survivors 21, 26 and 29 besides the three argued
 above, which that draw numbers 27 (survivor 25 above), 90 and 93. These
 three got better tests, and the check then caught 29 of 30 and 18 of 20 in
 control (``signoff run signoff/pws_eco.toml --only mutants`` on the patched
-bench of the commit that follows 306fac5):
+bench of commit decb556):
 
 - survivor 21 holds ``!eng_eop`` at 1 in the load of the engine's output
   beat. The first beat of the next packet is then loaded in the cycle in
@@ -339,6 +339,122 @@ simulation, mutants, goals, levels and the record) had not finished
 when this record was written, and are not reported here. No whole sign-off
 run has been made on run 22, and no clean-checkout ``make signoff`` of
 either release with the ECO.
+
+One-beat engine packets in free egress cycles on beat slots (attempt, not taken)
+--------------------------------------------------------------------------------
+
+The listed runs ``engine_sizes_small`` at 8 and 16-byte payloads fail on
+release 1.1, because every engine packet takes a start slot for its marker
+and each 256-byte refill packet takes five cycles of egress debt. This
+attempt ports the second attempt of the record Engine rate at small outgoing
+payloads (one-beat packets in free egress cycles) onto the beat-slot engine.
+The change is kept as ``runs/engine_free_beats_eco.patch`` against the
+patched copy of ``make eco-src`` and is not applied.
+
+A one-beat engine packet asks for no marker. The engine offers it once every
+packet ahead of it has left, and the unit top loads it while no marker is
+outstanding or asked for. The egress takes it straight into the egress
+register, or its skid register, in a cycle in which the exit sequencer is
+idle, drops a packet or passes one to the buffer, and S9, the egress queue
+and the skid register are empty. A beat that finds no such cycle within 8
+cycles asks for a gap of its own. The refill's incoming packets then no
+longer share start slots with the engine packets. Their beats go to the
+buffer in cycles that the engine packets use.
+
+Free beats alone were not enough. The engine was then held to exactly one
+packet every two cycles, by the walker at 16 bytes and by the head register
+at 8 bytes, so every read that row writes held back was lost. Two more
+changes were needed:
+
+- a 16-byte fill hands over to the next fill after its one two-unit op;
+- the head entry's header and the next one's are selected ahead, so that
+  packets can leave in consecutive cycles.
+
+A credit that grows by one a cycle and costs two a packet keeps engine
+packets to one every two cycles on average, with up to five back to back.
+
+Payload bytes a cycle with the ring refilled by 256-byte payloads (runs
+``engine_sizes`` and ``engine_sizes_small``, ``+long_window``):
+
+======= ========= ============ ============ ============ ==============
+payload min(8,    release 1.1, attempt,     attempt,     attempt, dips
+        P/2)      refilled     refilled 1   refilled 4   (ready share)
+======= ========= ============ ============ ============ ==============
+8       4         3.7101       4.0000       4.0000       4.0000 (0.795)
+16      8         6.9189       8.0000       8.0000       8.0000 (0.811)
+32      8         8.0000       8.0000       8.0000       8.0000 (0.779)
+64      8         8.0000       8.0000       8.0000       8.0000 (0.799)
+======= ========= ============ ============ ============ ==============
+
+Before the handover and the look-ahead, refills of four at a time gave 3.9690
+at 8 bytes and 7.6418 at 16 bytes. With the handover alone they gave 3.9690
+and 7.8769.
+
+Both listed runs of ``engine_sizes_small`` pass, and so do the twelve runs of
+the design's bench, the eleven runs of sign-off's extra bench and the
+four-state check. ``engine_small`` of release 1.0 gives 4.0125 against its
+8 bytes a cycle, and the line-rate run with dips fails as before. The runs
+of ``make eco-latency`` give the same latency as release 1.1 on all 280
+seeds, because their engine packets are two beats or more.
+
+A copy of the testbench (not kept) set both channels of ``random`` to 8 or
+16-byte payloads. Over seeds 1 to 300, the runs with a plain packet at cycle 13
+went from 40 to 97 (8 bytes) and from 55 to 91 (16 bytes). With spells of 1
+to 4 cycles they went from 48 to 126 and from 72 to 145. Every one had
+``out_ready`` low at the edge that took its first beat, and none passed 13.
+About 3% of one-beat packets fell back to a gap in those runs. In the same
+copy, release 1.1 itself had a plain packet at 15 cycles with ``out_ready``
+high (8-byte payloads, seed 48), which was not traced. ``reset_traffic`` and
+``reset_sweep`` passed at 8, 16 and 32-byte payloads, and the disable steps of
+``buffer`` at 8 to 104 bytes.
+
+Synthesis gave 78,950 cells against 78,274, 21 more registers and 70.0 um2
+more area. By ideal clocks the worst slack is -199.3 ps against -181.5 ps, on
+the walker's start in engine 0 (``copy_ptr`` to the entry registers). The
+layout estimate meets the clock with 1 ps to spare. The largest part of the
+new logic should be the third feed input of the egress on 585 bits, beside
+the egress registers at the east edge, outside the region that run 22
+changed. The change was not split by unit. No layout, equivalence
+check or sign-off group was run.
+
+The attempt is not taken, for what it would give at the port. At 8 and
+16-byte payloads every engine packet is a minimum frame on the 400G line
+that the egress feeds, which carries about 595 Mpps of them, 3.53 and 7.05
+payload bytes a cycle at these sizes. Release 1.1 already moves 3.71 bytes
+a cycle at 8 bytes refilled, above what the line carries, and 6.92 at 16
+bytes, 2% under it. The attempt would gain at most that 2% at the port, and
+only while no plain packet shares the line. For it, the egress, which
+release 1.1 leaves as release 1.0 built it, gets a third feed input of 585
+bits at the east edge, the interface's rules that engine packets take
+reserved gaps and leave at most one every two cycles would hold only for
+packets of two beats or more, and the listed cycle-13 case becomes about
+twice as frequent among small engine packets. Two engines were run only in
+a copy of the RTL. The patch stays the candidate for a release that needs
+the engine's rate beyond the line's.
+
+Attempts at the refilled bound
+------------------------------
+
+With the ring refilled, ``engine_sizes_small`` holds 8 and 16-byte payloads
+to min(8, P/2). Three attempts are recorded, each on a different limit:
+
+============================================ ========= ========= =====================
+attempt                                      8 bytes   16 bytes  limit met
+============================================ ========= ========= =====================
+beat slots with a gap for each packet        3.71      6.92      start slots, which
+(release 1.1)                                                    refill packets share
+one-beat packets in free egress cycles, on   7.71      8.05      read port during the
+release 1.0's engine (record Engine rate at                      first ring fill
+small outgoing payloads, not taken)
+one-beat packets in free egress cycles, on   4.00      8.00      none, bound met
+beat slots (above, not taken)
+============================================ ========= ========= =====================
+
+The figures of the second attempt are from ``engine_small``'s refill, not
+from ``engine_sizes_small``, whose run did not exist then. Both attempts that
+meet the bound send engine packets outside the start slots, which is what
+the bound needs, and neither is taken for the reasons above. The miss stays
+listed in ``signoff/pending`` with release 1.1's figures.
 
 Design review
 -------------
