@@ -15,7 +15,9 @@ wrong. Both are corrected in the specification. The engine of release 1.1
 (specification, section Engine rate in release 1.1) was reviewed the same
 way, with the requirements, the specification and the change as input, by
 working small and mixed payloads, reconfiguration, dips of ``out_ready``,
-resets and full rings through it. DR-29 to DR-33 are its findings. The fix column gives
+resets and full rings through it. DR-29 to DR-33 are its findings. DR-34 was
+not found by the review but by a probe run, a copy of the testbench's
+``random`` run with 8-byte outgoing payloads, at seed 48. The fix column gives
 the design as it now stands in the specification, so a later finding can
 change the fix of an earlier one.
 
@@ -364,3 +366,17 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
        says that nine may be outstanding and that the bound on those that
        wait at the exit is argued, not proved.
      - reading
+   * - DR-34
+     - serious
+     - A long plain packet arrives with holes (``in_valid`` low between
+       beats) while an engine holds many finished 8-byte packets. The debt
+       pays off its charge one beat a cycle while it is still entering, so
+       markers take the slots inside it (six in one packet), and their
+       engine packets wait at the FIFO exit behind its tail. The plain
+       packet behind them left at cycle 15, over the limit of 14.
+     - A cycle inside a packet with ``in_valid`` low is charged one beat,
+       and no marker is taken in it. The slot decision adds the last
+       cycle's hole, which the debt register holds only a cycle later.
+     - ``engine_sizes`` at 8 bytes, step with 700 and 1,500-byte packets
+       with a hole after every beat and plain packets behind (design
+       bench), which left at up to cycle 21 without the fix

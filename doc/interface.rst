@@ -205,8 +205,11 @@ rule below keeps that backlog to one beat. The fixed limit is 14 cycles.
 The scheduler keeps an *egress debt*: at each start of packet it adds the
 packet's beat count, plus one beat when the length in the metadata could grow
 by a beat with a control word inserted (a length whose remainder modulo 64 is
-0 or 61 to 63). It subtracts one in every cycle in which the egress is not
-held by ``out_ready``, down to zero. A slot is withheld while the debt is over
+0 or 61 to 63). From release 1.1 every cycle inside a packet in which
+``in_valid`` is low adds one as well, because the rest of that packet leaves
+a cycle later. The debt
+loses one in every cycle in which the egress is not held by ``out_ready``,
+down to zero. A slot is withheld while the debt is over
 one. An engine packet's gap is charged its beat count plus one. Because a
 stalled egress does not pay off the debt, slots are withheld after a spell of
 backpressure until the backlog in the packet FIFO has drained, and a packet

@@ -274,6 +274,15 @@ following slots free for the engine packet. Without the extra beat, the
 engine packet used up the one beat of slack that the rule keeps for a
 packet that grows, and the next plain packet left at cycle 13.
 
+From release 1.1 a cycle inside a packet in which ``in_valid`` is low (a
+hole) is charged one beat as well, because the packet's tail then leaves a cycle later than its
+charge assumed. Without that charge, a long packet with holes paid off its
+debt while it was still entering, markers took the slots inside it, and their
+engine packets waited at the FIFO exit behind its tail. A plain packet behind
+them then left at cycle 15. The hole reaches the debt register a cycle late.
+No marker is therefore taken in a hole cycle, and the slot decision adds the
+last cycle's hole (``hole_last``) as it adds the last edge's stall.
+
 The decision for a slot is made in the cycle before it and registered into
 ``in_ready``. It adds two stalls to the debt that the register does not hold
 yet: the one at the last edge, from the ``egress_stall`` flop, and the one at

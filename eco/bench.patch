@@ -19,10 +19,71 @@ index 76c0239..93a3064 100644
          ch.built.push_back(packet);
          counters[ENGINE_PACKETS]++;
 diff --git a/tb/pws_tb.sv b/tb/pws_tb.sv
-index d787799..310e791 100644
+index d787799..b6eddc5 100644
 --- a/tb/pws_tb.sv
 +++ b/tb/pws_tb.sv
-@@ -302,6 +302,12 @@ module pws_tb;
+@@ -162,7 +162,10 @@ module pws_tb;
+   bit scan_step;
+   pws_packet send_queue[$];
+   int send_gap[$];
++  bit send_holes[$];
+   int hole_percent;
++  bit driving_holes;
++  bit hole_driven;
+   pws_packet driving;
+   bit driving_active;
+   int drive_beat;
+@@ -213,6 +216,8 @@ module pws_tb;
+     ready_seen = 0;
+     offered = 0;
+     hole_percent = 0;
++    driving_holes = 0;
++    hole_driven = 0;
+     forever begin
+       @(posedge core_clk);
+       if (scan_step)
+@@ -243,6 +248,8 @@ module pws_tb;
+         driving = send_queue.pop_front();
+         driving_active = 1;
+         gap_left = send_gap.pop_front();
++        driving_holes = send_holes.pop_front();
++        hole_driven = 0;
+         drive_beat = 0;
+       end
+       if (offered) begin
+@@ -252,8 +259,9 @@ module pws_tb;
+           gap_left--;
+         drive_idle();
+       end
+-      else if (drive_beat > 0 && $urandom_range(99) < hole_percent) begin
++      else if (drive_beat > 0 && (driving_holes ? !hole_driven : $urandom_range(99) < hole_percent)) begin
+         drive_idle();
++        hole_driven = 1;
+       end
+       else begin
+         in_valid = 1;
+@@ -263,6 +271,7 @@ module pws_tb;
+         in_data = beat_data(driving, drive_beat);
+         in_meta = drive_beat == 0 ? driving.meta : {$urandom(), $urandom()};
+         offered = 1;
++        hole_driven = 0;
+       end
+       #(core_skew);
+       ready_seen = in_ready;
+@@ -275,9 +284,11 @@ module pws_tb;
+     return send_queue.size() == 0 && !driving_active;
+   endfunction
+ 
+-  task automatic send(pws_packet packet, int gap = 0);
++  // With holes set, in_valid is low for one cycle after every beat of the packet but the last.
++  task automatic send(pws_packet packet, int gap = 0, bit holes = 0);
+     send_queue.push_back(packet);
+     send_gap.push_back(gap);
++    send_holes.push_back(holes);
+   endtask
+ 
+   task automatic wait_sent();
+@@ -302,6 +313,12 @@ module pws_tb;
    bit held;
    longint show_cycle;
    longint ready_low_last;
@@ -35,7 +96,7 @@ index d787799..310e791 100644
    pws_packet receiving;
    bit receiving_active;
    bit in_engine_packet;
-@@ -324,6 +330,10 @@ module pws_tb;
+@@ -324,6 +341,10 @@ module pws_tb;
      held = 0;
      receiving_active = 0;
      ready_low_last = 0;
@@ -46,7 +107,7 @@ index d787799..310e791 100644
      in_engine_packet = 0;
      last_egress_cycle = 0;
      last_plain_tag = 0;
-@@ -376,8 +386,13 @@ module pws_tb;
+@@ -376,8 +397,13 @@ module pws_tb;
            spell_left--;
          end
        endcase
@@ -61,7 +122,7 @@ index d787799..310e791 100644
  
        #(core_skew);
        if (held && core_rst_n) begin
-@@ -392,6 +407,8 @@ module pws_tb;
+@@ -392,6 +418,8 @@ module pws_tb;
        if (!core_rst_n && out_valid === 1'b1)
          fail("out_valid high during core reset");
        valid_seen = out_valid === 1'b1 && core_rst_n;
@@ -70,7 +131,7 @@ index d787799..310e791 100644
        if (valid_seen && !held)
          show_cycle = core_cycle + 1;
        sop_seen = out_sop;
-@@ -417,6 +434,16 @@ module pws_tb;
+@@ -417,6 +445,16 @@ module pws_tb;
        receiving.cycle_out = show_cycle;
        in_engine_packet = meta_seen[63:40] == 0;
        model.counters[TX_PACKETS]++;
@@ -87,7 +148,7 @@ index d787799..310e791 100644
        egress_sops.push_back(core_cycle);
        egress_engine.push_back(in_engine_packet);
      end
-@@ -447,7 +474,10 @@ module pws_tb;
+@@ -447,7 +485,10 @@ module pws_tb;
    pws_packet pending[$];
    pws_packet awaiting[$];
    pws_packet seen_engine[int][$];
@@ -98,7 +159,7 @@ index d787799..310e791 100644
    longint latency_count;
    longint engine_payload_bytes;
    int engine_last_stamp[int];
-@@ -488,7 +518,20 @@ module pws_tb;
+@@ -488,7 +529,20 @@ module pws_tb;
    // latency from the cycle of the first ingress beat to the first egress beat
    function automatic void check_latency(pws_packet expected, pws_packet seen);
      longint latency;
@@ -119,7 +180,7 @@ index d787799..310e791 100644
      if (ready_low_last <= expected.cycle_in) begin
        latency_count++;
        if (latency > latency_max)
-@@ -594,6 +637,7 @@ module pws_tb;
+@@ -594,6 +648,7 @@ module pws_tb;
        return;
      end
      seen_engine[stimulus.channel_of_label[key]].push_back(seen);
@@ -127,7 +188,7 @@ index d787799..310e791 100644
      match_engine(stimulus.channel_of_label[key]);
    endfunction
  
-@@ -606,11 +650,12 @@ module pws_tb;
+@@ -606,11 +661,12 @@ module pws_tb;
      while (seen_engine.exists(index) && seen_engine[index].size() > 0 && channel.built.size() > 0) begin
        expected = channel.built.pop_front();
        seen = seen_engine[index].pop_front();
@@ -144,7 +205,7 @@ index d787799..310e791 100644
          stamp = {seen.data[12], seen.data[13], seen.data[14], seen.data[15]};
          if (timestamp_known && engine_last_stamp.exists(index) && int'(stamp - engine_last_stamp[index]) < 0)
            fail($sformatf("RTP timestamp of engine %0d channel %0d went back from %0d to %0d",
-@@ -1442,6 +1487,8 @@ module pws_tb;
+@@ -1442,6 +1498,8 @@ module pws_tb;
      logic [31:0] value;
      latency_max = 0;
      latency_count = 0;
@@ -153,7 +214,7 @@ index d787799..310e791 100644
      engine_payload_bytes = 0;
      timestamp_known = 0;
      ts_rate_tb = 0;
-@@ -1476,6 +1523,8 @@ module pws_tb;
+@@ -1476,6 +1534,8 @@ module pws_tb;
               model.counters[0], model.counters[1], model.counters[2], model.counters[3], model.counters[4], model.counters[5],
               model.counters[6], model.counters[7], model.counters[8], model.counters[9], model.counters[10], model.counters[11]);
      $display("latency checked on %0d plain packets, longest %0d cycles", latency_count, latency_max);
@@ -162,7 +223,15 @@ index d787799..310e791 100644
      if (errors == 0) begin
        $display("BENCH PASS");
      end
-@@ -1768,6 +1817,7 @@ module pws_tb;
+@@ -1530,6 +1590,7 @@ module pws_tb;
+     traffic_on = 0;
+     send_queue.delete();
+     send_gap.delete();
++    send_holes.delete();
+   endtask
+ 
+ 
+@@ -1768,6 +1829,7 @@ module pws_tb;
      real worst;
      real best;
      int last;
@@ -170,7 +239,7 @@ index d787799..310e791 100644
      start_run();
      for (int c = 0; c < 7; c++) begin
        setup_channel(0, c, 32, 32, 8 * c, 2, 1, 1, 16'($urandom()));
-@@ -1789,6 +1839,11 @@ module pws_tb;
+@@ -1789,6 +1851,11 @@ module pws_tb;
          rate = 276.0 * 6.0 / real'(starts[6] - starts[0]);
          if (rate < worst)
            worst = rate;
@@ -182,7 +251,7 @@ index d787799..310e791 100644
          if (rate > best)
            best = rate;
        end
-@@ -1800,6 +1855,25 @@ module pws_tb;
+@@ -1800,6 +1867,25 @@ module pws_tb;
      if (best * 256.0 / 276.0 > 8.05)
        fail($sformatf("an engine moved %0.2f payload bytes per cycle, more than its 8", best * 256.0 / 276.0));
  
@@ -208,7 +277,7 @@ index d787799..310e791 100644
      step("wrap 65535 to 0 on receive and on the engine's own numbers");
      last = engines - 1;
      setup_channel(last, 7, 4, 8, 60, 4, 0, 1, 16'd65534);
-@@ -1889,6 +1963,293 @@ module pws_tb;
+@@ -1889,6 +1975,324 @@ module pws_tb;
      drain();
    endtask
  
@@ -358,9 +427,40 @@ index d787799..310e791 100644
 +                       rate, out_bytes, share, bound));
 +    end
 +    engine_beside_plain();
-+    if (only_units <= 1)
++    if (only_units <= 1) begin
 +      engine_mixed_widths();
++      engine_holes_plain();
++    end
 +    host_check(ADDR_CHANNELS + 20'('h18));
++  endtask
++
++  // A long plain packet whose beats arrive with holes, entered while the engine holds many
++  // finished 8-byte packets, with plain packets right behind it. Its tail leaves as late as its
++  // holes make it, so any engine packet sent inside it waits for the tail, and a plain packet
++  // behind must still leave at cycle 11 or 12 (check_latency).
++  task automatic engine_holes_plain();
++    int lengths[2] = '{700, 1500};
++    int gaps[4] = '{0, 4, 8, 12};
++    int rounds;
++    step("long plain packets with holes while the engine holds 8-byte packets, plain packets behind");
++    add_segment(18, 47, 2'd0);
++    add_segment(19, 48, 2'd2, 1, 1, 1, 1, 1, 0, 0);
++    setup_channel(0, 0, 32, 1, 0, 12, 1, 1, 16'($urandom()));
++    latency_max = 0;
++    latency_count = 0;
++    rounds = 0;
++    foreach (lengths[i])
++      foreach (gaps[j]) begin
++        send(stimulus.tdm_packet(19), 0);
++        send(stimulus.segment_packet(18, lengths[i]), gaps[j], 1);
++        for (int k = 0; k < 4; k++)
++          send(stimulus.segment_packet(18, 64 + 40 * k), 0);
++        drain();
++        rounds++;
++      end
++    $display("%0d plain packets checked behind packets with holes, longest %0d cycles", latency_count, latency_max);
++    if (latency_count < 5 * rounds)
++      fail($sformatf("%0d plain packets checked in %0d rounds with holes, expected %0d", latency_count, rounds, 5 * rounds));
 +  endtask
 +
 +  // Channels of one engine whose packets take different numbers of staging slots, a host read
@@ -502,7 +602,7 @@ index d787799..310e791 100644
    task automatic test_engine_small();
      int sizes[5] = '{1, 2, 4, 8, 13};
      real rate;
-@@ -2076,7 +2437,7 @@ module pws_tb;
+@@ -2076,7 +2480,7 @@ module pws_tb;
    // resize is set. Channel 1 (segment 100) and plain packets of segment 2 run all along. With a
    // stall, out_ready is held low from packet cut until the new label and sizes are written.
    task automatic reconfigure_in_flight(int cut, int delay, bit resize, bit stall, int in_units, int out_units,
@@ -511,7 +611,7 @@ index d787799..310e791 100644
      pws_channel victim;
      pws_packet burst[$];
      pws_packet last;
-@@ -2124,6 +2485,11 @@ module pws_tb;
+@@ -2124,6 +2528,11 @@ module pws_tb;
      // The model takes the disable only once the write has completed, so that it admits every
      // packet of the burst that entered before. The slice admits a first part of those.
      ctrl = victim.ctrl_word() & ~32'd1;
@@ -523,7 +623,7 @@ index d787799..310e791 100644
      ahb_access(1, ADDR_CHANNELS, ctrl);
      if (host_status != HOST_OKAY)
        fail("write of CH_CTRL disabling channel 0 failed");
-@@ -2325,6 +2691,11 @@ module pws_tb;
+@@ -2325,6 +2734,11 @@ module pws_tb;
      reconfigure_in_flight(4, 0, 1, 1, 4, 12, 12);
      reconfigure_in_flight(11, 8, 1, 1, 8, 16, 12);
      reconfigure_in_flight(11, 32, 1, 1, 4, 12, 12);
@@ -535,7 +635,7 @@ index d787799..310e791 100644
    endtask
  
    // ------------------------------------------------------------------
-@@ -3337,12 +3708,17 @@ module pws_tb;
+@@ -3337,12 +3751,17 @@ module pws_tb;
    // ------------------------------------------------------------------
  
    task automatic run_test(string name);

@@ -1,5 +1,5 @@
 diff --git a/rtl/pws_ingress.sv b/rtl/pws_ingress.sv
-index 7256f4c..7bf63e9 100644
+index 7256f4c..f59dbb8 100644
 --- a/rtl/pws_ingress.sv
 +++ b/rtl/pws_ingress.sv
 @@ -1,6 +1,7 @@
@@ -11,7 +11,55 @@ index 7256f4c..7bf63e9 100644
  // beat gets in_ready only when the FIFO has room and the egress debt is at most one beat at the
  // slot. The debt is charged in the cycle after a start, from the ingress register.
  // out_ready reaches the slot decision straight from the port, so that a stall at the edge that
-@@ -168,17 +169,23 @@ module pws_ingress
+@@ -97,6 +98,8 @@ module pws_ingress
+   logic       charging;
+   logic [8:0] addend;
+   logic       addend_carry;
++  logic       hole;
++  logic       hole_last;
+ 
+   assign length_high = s0_meta[META_LENGTH_LSB + 6 +: 8];
+   assign insert_extra = (s0_meta[META_LENGTH_LSB +: 6] >= 6'd61);
+@@ -105,9 +108,14 @@ module pws_ingress
+   // 0 mod 64 gets its insert beat from the +1 already. A marker is charged one beat more
+   // than its engine packet, because the slot after it may only open once the engine packet
+   // is sure to be out. The one beat of slack in the slot rule is for packets that grow.
++  // A cycle inside a packet without a beat (in_valid low) is charged one beat, because the
++  // packet's tail, and any marker taken meanwhile, leaves that much later. It never meets a
++  // packet's own charge, which comes in the cycle after its first beat.
++  assign hole = ~expect_first & ~in_valid;
++
+   always_comb begin
+     charging = 1'b1;
+-    addend_carry = 1'b0;
++    addend_carry = hole_last;
+     if (s0_op == OP_PACKET) begin
+       addend = {1'b0, length_high};
+       addend_carry = insert_extra;
+@@ -136,6 +144,7 @@ module pws_ingress
+   logic       charge_large;
+   logic [1:0] charge_low;
+   logic       debt_high;
++  logic [3:0] backlog;
+ 
+   always_comb begin
+     if (s0_op == OP_PACKET) begin
+@@ -153,9 +162,11 @@ module pws_ingress
+ 
+   // egress_stall_now is the stall at the edge that loads in_ready, which the debt only counts
+   // a cycle later. Without it, a packet that entered just after a dip of out_ready found a
+-  // backlog of three beats and left at cycle 14.
+-  assign debt_high = (debt[8:2] != 7'd0) | charge_large |
+-                     ({2'd0, debt[1:0]} + {2'd0, charge_low} + {3'd0, egress_stall} + {3'd0, egress_stall_now} > 4'd3);
++  // backlog of three beats and left at cycle 14. It comes from out_ready across the die, so
++  // the slot decision is made for both of its values and a kept mux takes the one it selects,
++  // which synthesis would otherwise fold into the sum.
++  assign backlog = {2'd0, debt[1:0]} + {2'd0, charge_low} + {3'd0, egress_stall} + {3'd0, hole_last};
++  assign debt_high = (debt[8:2] != 7'd0) | charge_large | (backlog > 4'd3);
+ 
+   // FIFO room for the beats that can still arrive, which are the one in the ingress register,
+   // the one transferring now and the one that in_ready would admit next. The slot decision
+@@ -168,17 +179,33 @@ module pws_ingress
  
    // slot decision, in the cycle before the slot
    logic slot_open;
@@ -30,25 +78,37 @@ index 7256f4c..7bf63e9 100644
 +  // An engine may ask for a gap at every slot, so a first beat that waits takes every other
 +  // slot from it, as it did when an engine could ask only every fourth cycle. A host access goes
 +  // first, so that it never waits for the engine, and its slot needs nothing from out_ready.
++  // A hole in this cycle is charged only in the next, so no marker is taken in it.
    assign first_next = transfer ? in_eop : expect_first;
-+  assign slot_open = slot_phase & ~core_reset & slot_room & ~debt_high;
++  logic slot_open_calm;
++  logic slot_open_stall;
++  assign slot_open_calm = slot_phase & ~core_reset & slot_room & ~debt_high;
++  assign slot_open_stall = slot_open_calm & (backlog != 4'd3);
++  pws_late_select u_slot_select (
++    .select(egress_stall_now),
++    .when_low(slot_open_calm),
++    .when_high(slot_open_stall),
++    .result(slot_open)
++  );
 +  assign marker_yield = marker_last & in_valid & first_next;
-+  assign marker_take = slot_open & gap_req & ~marker_yield & ~(mu_host_req & host_idle);
++  assign marker_take = slot_open & gap_req & ~hole & ~marker_yield & ~(mu_host_req & host_idle);
 +  assign host_take = slot_phase & ~core_reset & mu_host_req & host_idle;
 +  assign packet_grant = slot_open & (~gap_req | marker_yield) & ~(mu_host_req & host_idle) & in_valid;
  
    // in_ready comes straight from this register. The reset synchronizer clears it at once,
    // which refuses the port during a core reset without a gate behind the register.
-@@ -195,12 +202,18 @@ module pws_ingress
+@@ -195,12 +222,20 @@ module pws_ingress
    always_ff @(posedge core_clk_root) begin
      if (core_reset) begin
        expect_first <= 1'b1;
 +      marker_last <= 1'b0;
        marker_slot <= 1'b0;
++      hole_last <= 1'b0;
        host_slot <= 1'b0;
        host_idle <= 1'b1;
      end else begin
        expect_first <= first_next;
++      hole_last <= hole;
        marker_slot <= marker_take;
 +      if (marker_take) begin
 +        marker_last <= 1'b1;
@@ -58,6 +118,20 @@ index 7256f4c..7bf63e9 100644
        host_slot <= host_take;
        if (host_take) begin
          host_idle <= 1'b0;
+@@ -223,3 +258,13 @@ module pws_ingress
+   assign busy_ingress = in_valid | ~expect_first | mu_host_req | gap_req | marker_slot | host_slot;
+ 
+ endmodule
++
++// A two-way select kept as its own module, so that a late select joins the logic last.
++module pws_late_select (
++  input  logic select,
++  input  logic when_low,
++  input  logic when_high,
++  output logic result
++);
++  assign result = select ? when_high : when_low;
++endmodule
 diff --git a/rtl/pws_repack.sv b/rtl/pws_repack.sv
 index 8d2fb08..1faddf9 100644
 --- a/rtl/pws_repack.sv
