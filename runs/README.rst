@@ -324,6 +324,56 @@ cause, the fix and the figures before and after.
      - 0
      - 18,040
      - 78,274 synthesized, 102,012 routed
+   * - 22, again
+     - release run of commit 306fac5 (same final DEF as run 22)
+     - routed, sign-off
+     - +8.6 (sign-off)
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 18,042
+     - 78,260 synthesized, 102,064 placed
+   * - 23a
+     - fix of DR-34 (hole inside a packet charged to the debt)
+     - first repair round
+     - -79.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped after the first round
+   * - 23b
+     - as 23a, registered terms summed before the stall
+     - second repair round
+     - -20.6
+     - -79.8
+     - +4.6 (FF)
+     - 0
+     - n/a
+     - 18,031
+     - stopped before the final report
+   * - 23c
+     - as 23b, slot opening decided for both values of the stall
+     - routed
+     - -15.1
+     - -97.9
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 17,993
+     - 100,813
+   * - 23d
+     - as 23c, marker and first-beat decisions for both values
+     - routed
+     - -21.8
+     - -457.0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 17,956
+     - 100,030
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -355,4 +405,4 @@ Records
 * `Channel reconfiguration with traffic in flight <reconfiguration.rst>`_
 * `Layout of the slot decision change <slot_decision.rst>`_ (runs 20a and 20)
 * `Release 1.0 <release_1_0.rst>`_ (run 20, its sign-off and listed misses)
-* `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g and 22)
+* `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g, 22 and 23a to 23d)

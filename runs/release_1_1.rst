@@ -36,10 +36,15 @@ payload drained  refilled     refilled  refilled  refilled  under dips
 16      8.0000   6.9189       6.9189    6.9189    6.9189    6.2190 (0.801)
 32      8.2712   8.0000       8.0000    8.0000    8.0000    8.0000 (0.794)
 64      8.0721   8.0000       8.0000    8.0000    8.0000    8.0000 (0.799)
-104     8.0000   8.0000       8.0000    8.0038    8.0000    8.0077 (0.803)
+104     8.0000   8.0000       8.0000    8.0000    8.0000    7.9933 (0.795)
 128     8.0000   8.0000       8.0000    8.0000    8.0000    8.0039 (0.803)
 256     8.0000   8.0000       8.0000    8.0000    8.0000    8.0000 (0.799)
 ======= ======== ============ ========= ========= ========= ============
+
+The table is from the release run of commit 306fac5 (section Release run
+of commit 306fac5). An earlier table gave 8.0038 and 8.0077 at 104 bytes,
+which no later run repeated. Under dips the run counts the packet that closes
+the window in with it, so 7.9933 at 104 bytes passes.
 
 Every figure meets its bound: min(8, P/2) while the ring drains, and
 min(8, 256 / (512/P + 5)) while it is refilled, which is 3.71 at 8 bytes and
@@ -122,10 +127,14 @@ packet is the listed case of a first beat that transfers at an edge where
 in 47 of the 280 runs and earlier in 50), because engine packets that leave
 at other times change the course of the rest of a run. With spells, the
 patched RTL has about 10% more such packets (199 against 181 over 500
-seeds). The target fails on that family, and this is listed as a miss: an
-engine packet holds the egress register more often, so a dip at a first
-beat's edge meets a held beat more often. The sustained workload keeps 0.5
-packets a cycle.
+seeds). The target failed on that family, and this was listed as a miss,
+taken then to come from engine packets that hold the egress register more
+often. The fix of DR-34 (section Plain packets behind a packet with holes)
+showed that markers taken inside packets with holes caused part of it. With
+the fix the comparison passes on every family, with 16 and 27 late packets
+against release 1.0's 38 and 45, and the miss is no longer listed. The
+table above is of run 22's RTL. The sustained workload keeps 0.5 packets a
+cycle.
 
 Mutants
 -------
@@ -340,6 +349,133 @@ when this record was written, and are not reported here. No whole sign-off
 run has been made on run 22, and no clean-checkout ``make signoff`` of
 either release with the ECO.
 
+Release run of commit 306fac5
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+306fac5. It rebuilt release 1.0 with the final DEF of run 20 (SHA-256
+``00b7a6529d128ea2``), then the ECO with the final DEF of run 22
+(``6f555370b3fd6319``), and signed off both. ``runs/signoff.csv`` holds the
+figures that it recorded::
+
+  SIGNOFF PASS pws_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pws_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  figures (pws_eco): setup_slack_ns=0.008572 hold_slack_ns=0.007425 power_mw=111.71 ir_drop_pct=0.664
+
+On run 22 every project script passed as well: all eight targets with the
+figures of section Checks of run 22, their damaged cases, the scan shift
+through all 18 chains (30,475 flops), the proof of the routed netlist
+against the patched RTL, the check of the patched cones (32,269 ends, none
+different), the four-state run, the views at SS and FF, and the engine
+rates at every payload size. Three targets failed, each on a listed miss:
+``make bench-misses`` of release 1.0, ``make eco-bench-misses``, and ``make
+eco-latency`` on its family with spells (51 late packets against 45). The
+mutant check caught 26 of 30 and 18 of 20, with the survivors of section
+Mutants (commit decb556 adds their tests).
+
+The release bars (``signoff run --release``) were not run on run 22, and
+release 1.1 was not declared from this run, because of the fault of the next
+section, which was found after it.
+
+Plain packets behind a packet with holes (DR-34)
+------------------------------------------------
+
+A probe run, a copy of the testbench's ``random`` run with 8-byte outgoing
+payloads on both of its channels (not kept), had a plain packet leave at
+cycle 15 with ``out_ready`` high (seed 48), over the requirements' limit of
+14. A long plain packet had arrived with holes (``in_valid`` low between its
+beats) while the engine held many finished 8-byte packets. The debt paid off
+its charge one beat a cycle while the packet was still entering, so six
+markers took the slots inside it, and their engine packets waited at the
+FIFO exit behind its tail, which the holes had made late. The next plain
+packet waited behind them. Release 1.0 takes markers inside packets too, but
+its engine asks at most every fourth cycle and holds two packets, and over
+seeds 1 to 300 of the same copy it had no packet after cycle 13. Release 1.1
+had one at 15 and four at 13 with ``out_ready`` high at 8 bytes, and none at
+16 bytes or at the bench's own payloads.
+
+The fix charges one beat of debt for every cycle inside a packet with
+``in_valid`` low, and takes no marker in such a cycle (``hole`` and
+``hole_last`` in ``pws_ingress.sv``, specification section on the
+start-of-packet scheduler). For plain traffic the holes and the cycles they
+take cancel out, so traffic without holes is unchanged. A first try that
+took markers only between packets cleared the seeds but lost the refill
+rates (3.6571 and 6.7368 against 3.7101 and 6.9189), because markers then
+also lost the slots inside the incoming 256-byte packets.
+
+A new step of ``engine_sizes`` sends 700 and 1,500-byte packets with a hole
+after every beat, each behind a 256-byte payload for 8-byte packets and
+followed by four plain packets. Without the fix it fails::
+
+  BENCH ERROR 25261.0 ns: plain packet tag 1105 left 15 cycles after it entered, with out_ready high since
+
+With the fix every plain packet of the step leaves at cycle 11, and seeds 1
+to 300 of the probe copy have no packet after cycle 12 with ``out_ready``
+high. The twelve runs, ``make eco-engine-rates`` and ``make eco-xcheck`` pass
+with the same figures as before. The latency comparison now passes on every
+family, so part of the extra cycle-13 packets with spells came from markers
+inside packets with holes:
+
+=============================== =============== =============== ===============
+runs                            release 1.0     release 1.1     with the fix
+=============================== =============== =============== ===============
+random, 120 seeds               13, 38 late     13, 27 late     13, 16 late
+random with spells, 120 seeds   13, 45 late     13, 51 late     13, 27 late
+line rate with dips, 40 seeds   13, 2,339 late  13, 2,339 late  13, 2,339 late
+random with spells, seeds 121
+to 500                          13, 136 late    13, 148 late    13, 83 late
+=============================== =============== =============== ===============
+
+These figures are from the fix as first written. The RTL was then restructured
+for timing without a change of function (section ECO of the fix), and
+``make eco-bench``, ``make eco-engine-rates``, ``make eco-xcheck`` and ``make
+eco-latency`` gave the same results on the RTL of runs 23c and 23d. Sign-off's
+groups lock, design, bench, coverage and mutants passed on both, with 99.5%
+of lines, 97.8% of branches and 29 of 30 and 18 of 20 mutants (the three
+survivors argued in section Mutants).
+
+A second probe copy with ``in_valid`` low in half the cycles inside packets
+(not kept) still found plain packets later than 14 cycles, 151 with the fix
+against 152 in release 1.0 over its seeds. These come from before the engine
+change. A first beat whose control word is stripped waits for the packet's
+next beat, and a source that pauses there delays it. The requirements do not
+say whether the source's pauses count in the 14 cycles, and this is listed
+as an open item.
+
+ECO of the fix
+~~~~~~~~~~~~~~
+
+The fix puts one more term into the slot decision, on the path from
+``out_ready`` across the die to the ingress. The ECO layouts of the fix
+(runs 23a to 23c, ``make eco`` on run 20 as for run 22) gave, in ps at SS
+by the flow on extracted wires:
+
+======= ==================================================== ============ ============
+run     RTL                                                  first round  second round
+======= ==================================================== ============ ============
+23a     the fix as first written                             -79.6        not run
+23b     the registered terms summed first, the stall added   -46.6        -20.6
+        last
+23c     the slot's opening decided for both values of the    -27.6        -15.1
+        stall, and a two-way select of its own module after
+        it
+23d     the marker's and the first beat's whole decision     -24.4        -21.8
+        made for both values, each with such a select
+======= ==================================================== ============ ============
+
+Synthesis folded the late stall back into the sum's carry chain in 23a and
+23b (a majority cell on the ``out_ready`` path). In 23c the stall joins after
+the sum, but the select module did not stay a cell boundary, and in 23d the
+marker and first-beat terms were merged behind the select again (an AO33 and
+an AND3 between it and the registers). Every failing end is in the ingress
+(``marker_beats``, ``marker_last``, ``ready``), and each path starts with
+about 80 ps from the ``out_ready`` port on the east edge to the slot decision
+on the west edge. The patch keeps the RTL of 23c, the best of the four. No
+run was taken to detailed routing with sign-off, and the fix's layout is
+open. Ways that were not tried: keeping the select as a cell for the ECO's
+synthesis alone, and loading ``marker_beats`` at every slot that would open
+without the stall, which takes three of the five worst ends off the stall.
+
 One-beat engine packets in free egress cycles on beat slots (attempt, not taken)
 --------------------------------------------------------------------------------
 
@@ -404,9 +540,9 @@ to 4 cycles they went from 48 to 126 and from 72 to 145. Every one had
 ``out_ready`` low at the edge that took its first beat, and none passed 13.
 About 3% of one-beat packets fell back to a gap in those runs. In the same
 copy, release 1.1 itself had a plain packet at 15 cycles with ``out_ready``
-high (8-byte payloads, seed 48), which was not traced. ``reset_traffic`` and
-``reset_sweep`` passed at 8, 16 and 32-byte payloads, and the disable steps of
-``buffer`` at 8 to 104 bytes.
+high (8-byte payloads, seed 48), section Plain packets behind a packet with
+holes traces it. ``reset_traffic`` and ``reset_sweep`` passed at 8, 16 and
+32-byte payloads, and the disable steps of ``buffer`` at 8 to 104 bytes.
 
 Synthesis gave 78,950 cells against 78,274, 21 more registers and 70.0 um2
 more area. By ideal clocks the worst slack is -199.3 ps against -181.5 ps, on
