@@ -1,5 +1,5 @@
 diff --git a/rtl/pws_ingress.sv b/rtl/pws_ingress.sv
-index 7256f4c..f59dbb8 100644
+index 7256f4c..52f8d99 100644
 --- a/rtl/pws_ingress.sv
 +++ b/rtl/pws_ingress.sv
 @@ -1,6 +1,7 @@
@@ -52,17 +52,18 @@ index 7256f4c..f59dbb8 100644
 -  assign debt_high = (debt[8:2] != 7'd0) | charge_large |
 -                     ({2'd0, debt[1:0]} + {2'd0, charge_low} + {3'd0, egress_stall} + {3'd0, egress_stall_now} > 4'd3);
 +  // backlog of three beats and left at cycle 14. It comes from out_ready across the die, so
-+  // the slot decision is made for both of its values and a kept mux takes the one it selects,
-+  // which synthesis would otherwise fold into the sum.
++  // a marker's and a first beat's slot are decided for both of its values, and the stall selects
++  // between them last. Synthesis would otherwise fold it into the sum.
 +  assign backlog = {2'd0, debt[1:0]} + {2'd0, charge_low} + {3'd0, egress_stall} + {3'd0, hole_last};
 +  assign debt_high = (debt[8:2] != 7'd0) | charge_large | (backlog > 4'd3);
  
    // FIFO room for the beats that can still arrive, which are the one in the ingress register,
    // the one transferring now and the one that in_ready would admit next. The slot decision
-@@ -168,17 +179,33 @@ module pws_ingress
+@@ -167,18 +178,42 @@ module pws_ingress
+   assign room = transfer ? slot_room : (fifo_free > {4'd0, s0_beat_valid});
  
    // slot decision, in the cycle before the slot
-   logic slot_open;
+-  logic slot_open;
 +  logic marker_last;
 +  logic marker_yield;
    logic marker_take;
@@ -82,22 +83,31 @@ index 7256f4c..f59dbb8 100644
    assign first_next = transfer ? in_eop : expect_first;
 +  logic slot_open_calm;
 +  logic slot_open_stall;
++  logic marker_want;
++  logic grant_want;
 +  assign slot_open_calm = slot_phase & ~core_reset & slot_room & ~debt_high;
 +  assign slot_open_stall = slot_open_calm & (backlog != 4'd3);
-+  pws_late_select u_slot_select (
-+    .select(egress_stall_now),
-+    .when_low(slot_open_calm),
-+    .when_high(slot_open_stall),
-+    .result(slot_open)
-+  );
 +  assign marker_yield = marker_last & in_valid & first_next;
-+  assign marker_take = slot_open & gap_req & ~hole & ~marker_yield & ~(mu_host_req & host_idle);
++  assign marker_want = gap_req & ~hole & ~marker_yield & ~(mu_host_req & host_idle);
++  assign grant_want = (~gap_req | marker_yield) & ~(mu_host_req & host_idle) & in_valid;
 +  assign host_take = slot_phase & ~core_reset & mu_host_req & host_idle;
-+  assign packet_grant = slot_open & (~gap_req | marker_yield) & ~(mu_host_req & host_idle) & in_valid;
++
++  // The four terms below are kept as nets, so that synthesis cannot fold the late stall back
++  // into the logic ahead of them.
++  (* keep *) logic marker_calm;
++  (* keep *) logic marker_stall;
++  (* keep *) logic grant_calm;
++  (* keep *) logic grant_stall;
++  assign marker_calm = slot_open_calm & marker_want;
++  assign marker_stall = slot_open_stall & marker_want;
++  assign grant_calm = slot_open_calm & grant_want;
++  assign grant_stall = slot_open_stall & grant_want;
++  assign marker_take = egress_stall_now ? marker_stall : marker_calm;
++  assign packet_grant = egress_stall_now ? grant_stall : grant_calm;
  
    // in_ready comes straight from this register. The reset synchronizer clears it at once,
    // which refuses the port during a core reset without a gate behind the register.
-@@ -195,12 +222,20 @@ module pws_ingress
+@@ -195,12 +230,20 @@ module pws_ingress
    always_ff @(posedge core_clk_root) begin
      if (core_reset) begin
        expect_first <= 1'b1;
@@ -118,20 +128,6 @@ index 7256f4c..f59dbb8 100644
        host_slot <= host_take;
        if (host_take) begin
          host_idle <= 1'b0;
-@@ -223,3 +258,13 @@ module pws_ingress
-   assign busy_ingress = in_valid | ~expect_first | mu_host_req | gap_req | marker_slot | host_slot;
- 
- endmodule
-+
-+// A two-way select kept as its own module, so that a late select joins the logic last.
-+module pws_late_select (
-+  input  logic select,
-+  input  logic when_low,
-+  input  logic when_high,
-+  output logic result
-+);
-+  assign result = select ? when_high : when_low;
-+endmodule
 diff --git a/rtl/pws_repack.sv b/rtl/pws_repack.sv
 index 8d2fb08..1faddf9 100644
 --- a/rtl/pws_repack.sv
