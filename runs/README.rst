@@ -374,6 +374,36 @@ cause, the fix and the figures before and after.
      - 0
      - 17,956
      - 100,030
+   * - 23e
+     - as 23d, terms ahead of the select kept as nets
+     - routed
+     - -4.3
+     - -10.3
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 18,013
+     - 101,889
+   * - 23f
+     - as 23e, marker charge loaded at every asked slot
+     - routed
+     - -24.5
+     - -201.8
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - engine path copy_ptr to entry_count
+   * - 23g
+     - as 23e, ingress inputs 15 ps later in the second round (not kept)
+     - second repair round
+     - -4.1
+     - -13.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - repair taken back, as 23e
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -405,4 +435,4 @@ Records
 * `Channel reconfiguration with traffic in flight <reconfiguration.rst>`_
 * `Layout of the slot decision change <slot_decision.rst>`_ (runs 20a and 20)
 * `Release 1.0 <release_1_0.rst>`_ (run 20, its sign-off and listed misses)
-* `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g, 22 and 23a to 23d)
+* `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g, 22 and 23a to 23g)

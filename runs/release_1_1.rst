@@ -429,10 +429,10 @@ to 500                          13, 136 late    13, 148 late    13, 83 late
 These figures are from the fix as first written. The RTL was then restructured
 for timing without a change of function (section ECO of the fix), and
 ``make eco-bench``, ``make eco-engine-rates``, ``make eco-xcheck`` and ``make
-eco-latency`` gave the same results on the RTL of runs 23c and 23d. Sign-off's
-groups lock, design, bench, coverage and mutants passed on both, with 99.5%
-of lines, 97.8% of branches and 29 of 30 and 18 of 20 mutants (the three
-survivors argued in section Mutants).
+eco-latency`` gave the same results on the RTL of runs 23c, 23d and 23e.
+Sign-off's groups lock, design, bench, coverage and mutants passed on all
+three, with 99.5% of lines, 97.8% of branches and 29 of 30 and 18 of 20
+mutants (the three survivors argued in section Mutants).
 
 A second probe copy with ``in_valid`` low in half the cycles inside packets
 (not kept) still found plain packets later than 14 cycles, 151 with the fix
@@ -461,20 +461,45 @@ run     RTL                                                  first round  second
         it
 23d     the marker's and the first beat's whole decision     -24.4        -21.8
         made for both values, each with such a select
+23e     as 23d, with the four terms ahead of the select      -16.5        -4.1
+        kept as nets and a plain select after them
+23f     as 23e, the marker's charge loaded at every slot     -57.2        -31.0
+        that the engine asks for
 ======= ==================================================== ============ ============
 
 Synthesis folded the late stall back into the sum's carry chain in 23a and
 23b (a majority cell on the ``out_ready`` path). In 23c the stall joins after
 the sum, but the select module did not stay a cell boundary, and in 23d the
 marker and first-beat terms were merged behind the select again (an AO33 and
-an AND3 between it and the registers). Every failing end is in the ingress
-(``marker_beats``, ``marker_last``, ``ready``), and each path starts with
-about 80 ps from the ``out_ready`` port on the east edge to the slot decision
-on the west edge. The patch keeps the RTL of 23c, the best of the four. No
-run was taken to detailed routing with sign-off, and the fix's layout is
-open. Ways that were not tried: keeping the select as a cell for the ECO's
-synthesis alone, and loading ``marker_beats`` at every slot that would open
-without the stall, which takes three of the five worst ends off the stall.
+an AND3 between it and the registers). Each ``out_ready`` path starts with
+about 80 ps from the port on the east edge to the slot decision on the west
+edge. In 23e the terms ahead of the select are nets that synthesis keeps
+(the ``keep`` attribute), so ``out_ready`` meets only the select and the
+registers' input logic, and no ``out_ready`` path is among the failing ones.
+After routing 23e misses by 4.3 ps on four ends, all from ``in_valid``
+through the hole and marker terms to ``marker_beats`` and ``marker_last``
+(11 levels). 23f loaded the marker's charge at every slot that the engine
+asks for, which is read only in the cycle after its slot, to take three of
+those ends off ``in_valid``. It came out worse (-24.5 ps after routing), on
+the engine's ``copy_ptr`` to ``entry_count`` path, which the ingress change
+does not touch, so the ECO's results vary by about 20 ps from run to run on
+paths outside the change. The patch keeps the RTL of 23e, the best of the
+six. None of these layouts meets setup, and the fix's layout is open.
+Sign-off's groups slack, electrical, equiv and frozen on 23e (a second,
+identical run of it) passed equiv and frozen and failed the other two::
+
+  fail setup/func/SS: -0.015161 ns (at least 0), in_valid to u_ingress.marker_beats[1]$_DFFE_PP_/D; 6 of 62041 endpoints miss
+  fail slew/func/SS: 4 pins over; worst eco_cell12794/B3 0.3245 ns (at most 0.32)
+
+Sign-off reads ``in_valid``'s paths 11 ps later than the flow, as it read
+``out_ready``'s on runs 22d and 22g. A trial of the second round that took
+the ingress inputs 15 ps later as well (run 23g, not kept) changed nothing:
+the repair saw -30.1 ps on ``marker_beats`` and took itself back, because it
+ended worse than it began. Sizing cannot mend these 11 levels from
+``in_valid``, so the next step is in the RTL: the marker's charge loaded at
+every slot that the engine asks for (as in 23f), a shorter path from
+``in_valid`` to ``marker_last``, and the slew of the four pins of
+``eco_cell12794`` repaired.
 
 One-beat engine packets in free egress cycles on beat slots (attempt, not taken)
 --------------------------------------------------------------------------------
