@@ -1,5 +1,5 @@
 diff --git a/rtl/pws_ingress.sv b/rtl/pws_ingress.sv
-index 7256f4c..52f8d99 100644
+index 7256f4c..e257457 100644
 --- a/rtl/pws_ingress.sv
 +++ b/rtl/pws_ingress.sv
 @@ -1,6 +1,7 @@
@@ -44,7 +44,7 @@ index 7256f4c..52f8d99 100644
  
    always_comb begin
      if (s0_op == OP_PACKET) begin
-@@ -153,9 +162,11 @@ module pws_ingress
+@@ -153,32 +162,94 @@ module pws_ingress
  
    // egress_stall_now is the stall at the edge that loads in_ready, which the debt only counts
    // a cycle later. Without it, a packet that entered just after a dip of out_ready found a
@@ -59,13 +59,16 @@ index 7256f4c..52f8d99 100644
  
    // FIFO room for the beats that can still arrive, which are the one in the ingress register,
    // the one transferring now and the one that in_ready would admit next. The slot decision
-@@ -167,18 +178,42 @@ module pws_ingress
-   assign room = transfer ? slot_room : (fifo_free > {4'd0, s0_beat_valid});
+   // assumes a transfer, which keeps in_valid out of it.
+-  logic room;
+   logic slot_room;
+ 
+   assign slot_room = (fifo_free > {4'd0, s0_beat_valid} + 5'd1);
+-  assign room = transfer ? slot_room : (fifo_free > {4'd0, s0_beat_valid});
  
    // slot decision, in the cycle before the slot
 -  logic slot_open;
 +  logic marker_last;
-+  logic marker_yield;
    logic marker_take;
    logic host_idle;
    logic host_take;
@@ -83,31 +86,78 @@ index 7256f4c..52f8d99 100644
    assign first_next = transfer ? in_eop : expect_first;
 +  logic slot_open_calm;
 +  logic slot_open_stall;
++  logic host_block;
 +  logic marker_want;
 +  logic grant_want;
++  logic grant_first_want;
 +  assign slot_open_calm = slot_phase & ~core_reset & slot_room & ~debt_high;
 +  assign slot_open_stall = slot_open_calm & (backlog != 4'd3);
-+  assign marker_yield = marker_last & in_valid & first_next;
-+  assign marker_want = gap_req & ~hole & ~marker_yield & ~(mu_host_req & host_idle);
-+  assign grant_want = (~gap_req | marker_yield) & ~(mu_host_req & host_idle) & in_valid;
-+  assign host_take = slot_phase & ~core_reset & mu_host_req & host_idle;
++  assign host_block = mu_host_req & host_idle;
++  assign host_take = slot_phase & ~core_reset & host_block;
 +
-+  // The four terms below are kept as nets, so that synthesis cannot fold the late stall back
-+  // into the logic ahead of them.
++  // in_valid and in_eop come from the port, as late as out_ready, so the wishes are formed from
++  // registers for each of their values and the ports select among them last. With in_valid low
++  // the cycle is a hole unless a first beat is expected, and nothing yields to a beat. With it
++  // high, in_ready decides the transfer, and first_next is ready ? in_eop : expect_first.
++  logic first_eop;
++  logic first_mid;
++  assign first_eop = ready | expect_first;
++  assign first_mid = ~ready & expect_first;
++  (* keep *) logic want_idle;
++  (* keep *) logic want_eop;
++  (* keep *) logic want_mid;
++  (* keep *) logic grant_eop;
++  (* keep *) logic grant_mid;
++  (* keep *) logic grant_first_eop;
++  (* keep *) logic grant_first_mid;
++  assign want_idle = gap_req & expect_first & ~host_block;
++  assign want_eop = gap_req & ~(marker_last & first_eop) & ~host_block;
++  assign want_mid = gap_req & ~(marker_last & first_mid) & ~host_block;
++  assign grant_eop = (~gap_req | (marker_last & first_eop)) & ~host_block;
++  assign grant_mid = (~gap_req | (marker_last & first_mid)) & ~host_block;
++  assign grant_first_eop = grant_eop & first_eop;
++  assign grant_first_mid = grant_mid & first_mid;
++  assign marker_want = in_valid ? (in_eop ? want_eop : want_mid) : want_idle;
++  assign grant_want = in_valid & (in_eop ? grant_eop : grant_mid);
++  assign grant_first_want = in_valid & (in_eop ? grant_first_eop : grant_first_mid);
++
++  // The terms below are kept as nets, so that synthesis cannot fold the late stall back into the
++  // logic ahead of them. A marker and a first beat never share a slot, nor does either share one
++  // with a host access.
 +  (* keep *) logic marker_calm;
 +  (* keep *) logic marker_stall;
 +  (* keep *) logic grant_calm;
 +  (* keep *) logic grant_stall;
++  (* keep *) logic grant_first_calm;
++  (* keep *) logic grant_first_stall;
++  logic grant_first;
 +  assign marker_calm = slot_open_calm & marker_want;
 +  assign marker_stall = slot_open_stall & marker_want;
 +  assign grant_calm = slot_open_calm & grant_want;
 +  assign grant_stall = slot_open_stall & grant_want;
++  assign grant_first_calm = slot_open_calm & grant_first_want;
++  assign grant_first_stall = slot_open_stall & grant_first_want;
 +  assign marker_take = egress_stall_now ? marker_stall : marker_calm;
 +  assign packet_grant = egress_stall_now ? grant_stall : grant_calm;
++  assign grant_first = egress_stall_now ? grant_first_stall : grant_first_calm;
++
++  // FIFO room for in_ready after a beat that is not a first beat, for each value of in_valid.
++  (* keep *) logic room_beat;
++  (* keep *) logic room_idle;
++  assign room_beat = ready ? slot_room : (fifo_free > {4'd0, s0_beat_valid});
++  assign room_idle = fifo_free > {4'd0, s0_beat_valid};
  
    // in_ready comes straight from this register. The reset synchronizer clears it at once,
    // which refuses the port during a core reset without a gate behind the register.
-@@ -195,12 +230,20 @@ module pws_ingress
+@@ -188,19 +259,27 @@ module pws_ingress
+     end else if (core_reset) begin
+       ready <= 1'b0;
+     end else begin
+-      ready <= first_next ? packet_grant : room;
++      ready <= first_next ? packet_grant : (in_valid ? room_beat : room_idle);
+     end
+   end
+ 
    always_ff @(posedge core_clk_root) begin
      if (core_reset) begin
        expect_first <= 1'b1;
@@ -122,12 +172,25 @@ index 7256f4c..52f8d99 100644
        marker_slot <= marker_take;
 +      if (marker_take) begin
 +        marker_last <= 1'b1;
-+      end else if ((packet_grant & first_next) | host_take) begin
++      end else if (grant_first | host_take) begin
 +        marker_last <= 1'b0;
 +      end
        host_slot <= host_take;
        if (host_take) begin
          host_idle <= 1'b0;
+@@ -210,8 +289,11 @@ module pws_ingress
+     end
+   end
+ 
++  // The size is taken at every slot that an engine asks for, so that its enable waits for no
++  // port. It is read only while the marker is in the ingress register, two cycles after the slot
++  // decision that took it, and the next slot decision loads it only at the end of that cycle.
+   always_ff @(posedge core_clk_root) begin
+-    if (marker_take) begin
++    if (slot_phase & gap_req) begin
+       marker_beats <= gap_beats;
+     end
+   end
 diff --git a/rtl/pws_repack.sv b/rtl/pws_repack.sv
 index 8d2fb08..1faddf9 100644
 --- a/rtl/pws_repack.sv
