@@ -13,7 +13,7 @@ ECO_RUN = ECO_BASE=$(ECO_BASE) $(LAYOUT)
 ECO_LATE = flow/corners.tcl flow/report.tcl flow/options.tcl constraints/func.sdc constraints/shift.sdc \
 	tools/tools.mk $(LAYOUT_HOOKS)
 
-.PHONY: eco eco-src eco-synth eco-cones eco-place eco-tree eco-repair eco-route eco-repair-second eco-final eco-equiv eco-equiv-bad
+.PHONY: eco eco-src eco-synth eco-cones eco-place eco-tree eco-repair eco-route eco-repair-second eco-repair-third eco-vt eco-final eco-equiv eco-equiv-bad
 
 $(ECO)/%: BUILD = $(ECO)
 $(ECO)/%: LOGS = $(ECO_LOGS)
@@ -104,11 +104,33 @@ $(ECO)/6_6_eco.odb: $(ECO)/6_5_route.odb $(ECO)/6_5_route.spef flow/eco.tcl $(EC
 	$(call stage,eco_repair_second,REPAIR_FROM=6_5_route REPAIR_TO=6_6_eco REPAIR_SETUP_MARGIN=10 REPAIR_OUT_READY_EXTRA=15 CORNERS="ss tt ff" $(LAYOUT) flow/eco.tcl)
 	@cat $(ECO)/reports/eco_before.txt $(ECO)/reports/eco_changes.txt $(ECO)/reports/eco_route_summary.txt
 
+# A third round on the second's extracted route, for the few ends that its incremental route
+# took back: the second round's repair reached +2.3 ps at SS on the engine's select paths, and
+# its route left them at -5.7 ps (run 24a).
+$(ECO)/6_6_eco.spef: $(ECO)/6_6_eco.odb flow/extract.tcl tools/tools.mk FORCE
+	$(call stage,eco_extract_third,EXTRACT_DEF=$(ECO)/6_6_eco.def EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
+eco-repair-third: $(ECO)/6_7_eco.odb
+$(ECO)/6_7_eco.odb: $(ECO)/6_6_eco.odb $(ECO)/6_6_eco.spef flow/eco.tcl $(ECO_LATE) FORCE
+	$(call stage,eco_repair_third,REPAIR_FROM=6_6_eco REPAIR_TO=6_7_eco REPAIR_SETUP_MARGIN=10 REPAIR_OUT_READY_EXTRA=15 CORNERS="ss tt ff" $(LAYOUT) flow/eco.tcl)
+	@cat $(ECO)/reports/eco_before.txt $(ECO)/reports/eco_changes.txt $(ECO)/reports/eco_route_summary.txt
+
+# Threshold swaps on the third round's extracted route, for what its repair left: regular-Vt
+# cells on the worst paths at SS become low-Vt twins of the same footprint, so that no wire moves.
+# The third round left one end at -0.2 ps, and a fourth round kept it there, each taking back its
+# further steps as not worth their area. Sign-off read the worst path 4 ps below the flow after
+# one swap (+2.6 against +6.6 ps, run 24c), so the swaps aim at 8 ps.
+$(ECO)/6_7_eco.spef: $(ECO)/6_7_eco.odb flow/extract.tcl tools/tools.mk FORCE
+	$(call stage,eco_extract_vt,EXTRACT_DEF=$(ECO)/6_7_eco.def EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
+eco-vt: $(ECO)/6_8_vt.odb
+$(ECO)/6_8_vt.odb: $(ECO)/6_7_eco.odb $(ECO)/6_7_eco.spef flow/eco_vt.tcl $(ECO_LATE) FORCE
+	$(call stage,eco_vt,VT_FROM=6_7_eco VT_TO=6_8_vt VT_SETUP_MARGIN=8.0 VT_HOLD_FLOOR=5.0 CORNERS="ss tt ff" $(LAYOUT) flow/eco_vt.tcl)
+	@cat $(ECO)/reports/eco_vt_swaps.txt
+
 # fill, extraction, timing reports, netlist and GDS as the release makes them
 eco-final: $(ECO)/final.gds $(ECO)/reports/final_summary.txt
 eco: eco-final
-$(ECO)/final.odb: $(ECO)/6_6_eco.odb flow/finish.tcl $(ECO_LATE) FORCE
-	$(call stage,eco_finish,FINISH_FROM=6_6_eco $(LAYOUT) flow/finish.tcl)
+$(ECO)/final.odb: $(ECO)/6_8_vt.odb flow/finish.tcl $(ECO_LATE) FORCE
+	$(call stage,eco_finish,FINISH_FROM=6_8_vt $(LAYOUT) flow/finish.tcl)
 $(ECO)/final.spef: $(ECO)/final.odb flow/extract.tcl tools/tools.mk FORCE
 	$(call stage,eco_extract_final,EXTRACT_DEF=$(ECO)/final.def EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl)
 $(ECO)/reports/final_summary.txt: $(ECO)/final.odb $(ECO)/final.spef flow/final_report.tcl $(ECO_LATE) FORCE
