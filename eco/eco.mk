@@ -13,7 +13,7 @@ ECO_RUN = ECO_BASE=$(ECO_BASE) $(LAYOUT)
 ECO_LATE = flow/corners.tcl flow/report.tcl flow/options.tcl constraints/func.sdc constraints/shift.sdc \
 	tools/tools.mk $(LAYOUT_HOOKS)
 
-.PHONY: eco eco-src eco-synth eco-cones eco-place eco-tree eco-repair eco-route eco-repair-second eco-repair-third eco-vt eco-final eco-equiv eco-equiv-bad
+.PHONY: eco eco-src eco-synth eco-cones eco-place eco-tree eco-repair eco-route eco-repair-second eco-repair-third eco-vt eco-final eco-picture eco-equiv eco-equiv-bad
 
 $(ECO)/%: BUILD = $(ECO)
 $(ECO)/%: LOGS = $(ECO_LOGS)
@@ -138,6 +138,11 @@ $(ECO)/reports/final_summary.txt: $(ECO)/final.odb $(ECO)/final.spef flow/final_
 	@cat $(ECO)/reports/final_summary.txt $(ECO)/reports/final_shift_summary.txt
 $(ECO)/final.gds: $(ECO)/final.odb flow/gds.py tools/tools.mk FORCE
 	$(call stage,eco_gds,$(GDS_MERGE) --def $(ECO)/final.def --top $(DESIGN) --out $@)
+# picture of the ECO's routed layout, as the release draws its own
+eco-picture: doc/pws_eco_routed.png
+doc/pws_eco_routed.png: LOGS = $(ECO_LOGS)
+doc/pws_eco_routed.png: $(ECO)/final.odb flow/picture_routed.tcl FORCE
+	$(call stage,eco_picture,QT_QPA_PLATFORM=offscreen DEF=$(ECO)/final.def PICTURE=$@ openroad -no_init -no_splash -exit flow/picture_routed.tcl)
 $(ECO)/final.v: $(ECO)/final.odb flow/netlist.tcl FORCE
 	$(call stage,eco_netlist,NETLIST_STAGE=final $(LAYOUT) flow/netlist.tcl)
 
