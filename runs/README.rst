@@ -404,6 +404,46 @@ cause, the fix and the figures before and after.
      - n/a
      - n/a
      - repair taken back, as 23e
+   * - 24a
+     - as 23e, in_valid and in_eop select last, marker size taken at every asked slot
+     - routed
+     - -5.7 (sign-off -5.4)
+     - -20.1
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 17,979
+     - 101,341, engine select paths
+   * - 24b
+     - as 24a, a third repair round
+     - routed
+     - -0.2 (sign-off -0.09)
+     - -0.2
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 17,982
+     - 101,373
+   * - 24c
+     - as 24b, threshold swaps to 2 ps at SS (one swap)
+     - routed
+     - +6.6 (sign-off +2.6)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 17,982
+     - 101,373
+   * - 24
+     - commit d0a2f01, threshold swaps to 8 ps at SS (five swaps)
+     - routed
+     - +8.1 (sign-off +2.6)
+     - 0
+     - +5.9 (FF, sign-off +7.5)
+     - 0
+     - 0
+     - 17,982
+     - 101,373
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -435,4 +475,4 @@ Records
 * `Channel reconfiguration with traffic in flight <reconfiguration.rst>`_
 * `Layout of the slot decision change <slot_decision.rst>`_ (runs 20a and 20)
 * `Release 1.0 <release_1_0.rst>`_ (run 20, its sign-off and listed misses)
-* `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g, 22 and 23a to 23g)
+* `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g, 22, 23a to 23g and 24a to 24)

@@ -483,8 +483,8 @@ asks for, which is read only in the cycle after its slot, to take three of
 those ends off ``in_valid``. It came out worse (-24.5 ps after routing), on
 the engine's ``copy_ptr`` to ``entry_count`` path, which the ingress change
 does not touch, so the ECO's results vary by about 20 ps from run to run on
-paths outside the change. The patch keeps the RTL of 23e, the best of the
-six. None of these layouts meets setup, and the fix's layout is open.
+paths outside the change. The patch kept the RTL of 23e, the best of the
+six. None of these layouts meets setup; runs 24a to 24 below close it.
 Sign-off's groups slack, electrical, equiv and frozen on 23e (a second,
 identical run of it) passed equiv and frozen and failed the other two::
 
@@ -496,10 +496,90 @@ Sign-off reads ``in_valid``'s paths 11 ps later than the flow, as it read
 the ingress inputs 15 ps later as well (run 23g, not kept) changed nothing:
 the repair saw -30.1 ps on ``marker_beats`` and took itself back, because it
 ended worse than it began. Sizing cannot mend these 11 levels from
-``in_valid``, so the next step is in the RTL: the marker's charge loaded at
-every slot that the engine asks for (as in 23f), a shorter path from
-``in_valid`` to ``marker_last``, and the slew of the four pins of
-``eco_cell12794`` repaired.
+``in_valid``, so the next step was in the RTL.
+
+Closing the fix's layout (runs 24a to 24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 24a changes the ingress of 23e in two ways, without a change of function:
+
+- ``in_valid`` and ``in_eop`` come from the port as late as ``out_ready``, so
+  the marker's and the first beat's wishes are formed from registers for each
+  of their values (``want_idle``, ``want_eop``, ``want_mid``, ``grant_eop``,
+  ``grant_mid`` and the first-beat terms, kept as nets), and the two ports
+  select among them last, ahead of the stall's select. The FIFO room for
+  ``in_ready`` is likewise formed for both values of ``in_valid``.
+- A marker's size (``marker_beats``) is taken at every slot that an engine
+  asks for, so that its enable waits for no port. The size is read only while
+  the marker is in the ingress register, two cycles after the slot decision
+  that took it, and the next slot decision loads it only at the end of that
+  cycle.
+
+Before the layout, the restructured ingress, with the size's enable put back
+to the marker's slot, was proven equal to 23e's ingress by a sequential
+equivalence check (Yosys ``equiv_make``, ``equiv_simple -seq 5``,
+``equiv_induct``, run by hand, not kept): all 646 equivalence points proven.
+The same check failed, as it must, on a copy with one term wrong
+(``want_mid`` formed with ``first_eop``). The size's new enable is a change
+of timing only, and ``make eco-bench``, ``make eco-engine-rates``, ``make
+eco-latency`` and ``make eco-xcheck`` give the same results as on 23e (the
+twelve runs pass, the rates of the table above, 16 and 27 late packets in the
+latency comparison, no control output unknown after reset). Sign-off's
+groups lock, design, bench, coverage and mutants pass on it with 99.5% of
+lines, 97.9% of branches and 29 of 30 and 18 of 20 mutants, the same three
+survivors as before (section Mutants).
+
+In ps at SS, the flow's figures on extracted wires after each routed round,
+and sign-off's (``signoff run signoff/pws_eco.toml --only
+slack,electrical,equiv,frozen``):
+
+======= ================================================ ========= ===========================
+run     change                                           flow      sign-off
+======= ================================================ ========= ===========================
+24a     the ingress above, two repair rounds as 23e      -5.7      -5.4, slew passes
+24b     a third repair round, as the second, on the      -0.2      -0.09 (one end)
+        second's extracted route
+(24b')  a fourth round alike (not kept)                  -0.3      not run
+(24b'') the third round with the repair paying more      -0.2      not run
+        area for period (not kept)
+24c     threshold swaps after the third round, to        +6.6      +2.6
+        2 ps at SS in the flow (one swap)
+24      the swaps to 8 ps in the flow (five swaps)       +8.1      +2.6, hold +7.5
+======= ================================================ ========= ===========================
+
+In 24a no ``in_valid`` or ``in_eop`` path is among the failing ones, and
+the slew misses of 23e are gone. The worst paths are the engine's, from
+``out_ptr`` and ``copy_ptr`` through the data select's buffer tree to
+``eng_data`` and ``ch_available``, which the ingress change does not touch.
+The second round's repair reached +2.3 ps on them, and its incremental
+route took that back. The third round (24b) left one end,
+``copy_ptr[1]`` to ``ch_available[95]``, at -0.2 ps, 20 levels of low-Vt
+logic and super-low-Vt buffers launched by a regular-Vt scan flop. A fourth
+round kept it at -0.3 ps, and the third round with the repair's area price
+raised from 10 to 30 again ended at -0.2 ps: each round took back its further
+steps as not worth their area.
+
+The last stage (``flow/eco_vt.tcl``, ``make eco-vt``) swaps regular-Vt cells
+on the worst path at SS to their low-Vt twins, which have the same footprint
+and pins, so that no cell moves and no wire changes. The cell on the path
+with the longest delay goes first, the launching register counted at 90 ps;
+a swap that brings an end through the cell under 5 ps of hold at FF is taken
+back; hold is then read again in both modes at every corner, and the stage
+fails if the margin or hold is missed. In 24 it swapped the scan flops
+``copy_ptr[1]``, ``copy_ptr[0]`` and ``count_channel[7]`` of engine 0 and two
+AO cells (``build/pws_eco/reports/eco_vt_swaps.txt``); release 1.0 already
+holds 630 low-Vt scan flops from its repair. Given a margin of 40 ps it
+failed as it must, after 22 swaps at 11.97 ps, with no regular-Vt cell left
+on the path to ``u_tdm_buffer.ring_used[23]``.
+
+Sign-off's worst paths on 24 are the ingress ports again, ``in_eop`` to
+``marker_last`` (+2.6 ps) and ``in_valid`` to ``ready`` (+5.3 ps), which the
+flow reads about 11 ps more optimistically, so more swaps in the engine did
+not move sign-off's figure from 24c. The final DEF of 24 is
+``1041749c4b0065ff`` (first 16 hex digits of its SHA-256). 24 adds 13,202
+cells and removes 2,431 in the first round, has 101,373 standard cells
+(17,981.9 um2) with 7,098 hold buffers and 4,255 SLVT cells (4.20%), no
+global-route overflow and no router DRC marker.
 
 One-beat engine packets in free egress cycles on beat slots (attempt, not taken)
 --------------------------------------------------------------------------------
