@@ -19,21 +19,21 @@ layout. Its release run, a clean-checkout ``make signoff`` of commit 2bc623e,
 rebuilt the same final DEF and gave the same sign-off figures.
 
 Release 1.1 changes the repacketizer engine by a functional ECO on that
-layout (run 22, ``build/pws_eco/final.odb``, ``make eco``). It keeps the
+layout (run 24, ``build/pws_eco/final.odb``, ``make eco``). It keeps the
 outline, the pins and their order, the macros and their clock branches, so
 the floorplan and the pin table below hold for both. The engine's rate and
 the scheduler's order change at the ports as the interface document
-describes (section Latency and rate). Release 1.1 is not declared yet (see
-the README's status).
+describes (section Latency and rate). Release 1.1 is declared from the
+clean-checkout release run of commit d0a2f01 (see the README's status).
 
-Where a figure of run 22 differs from run 20 it is given beside it. Run 22's
+Where a figure of run 24 differs from run 20 it is given beside it. Run 24's
 figures come from ``make eco-views``, which cuts its views and checks them,
 from the project's target scripts on its database (``make eco-targets``) and
-from sign-off's groups slack, electrical, equiv and frozen on run 22
+from sign-off's groups slack, electrical, equiv and frozen on run 24
 (``signoff run signoff/pws_eco.toml --only slack,electrical,equiv,frozen``).
-The clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit 306fac5
-rebuilt run 20 and run 22 with the same final DEFs and gave SIGNOFF PASS on
-both, and run 22's IR drop comes from that run (``build/signoff_eco/``).
+The clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit d0a2f01
+rebuilt run 20 and run 24 with the same final DEFs and gave SIGNOFF PASS on
+both (28 and 29 checks), and run 24's IR drop comes from that run (``build/signoff_eco/``).
 
 Views
 -----
@@ -43,7 +43,7 @@ Views
 it, and writes them to ``build/pws_slice/views/``. It does not rebuild the
 layout, so run ``make route gds`` first. For release 1.1, ``make eco-views``
 runs ``make views views-check`` with ``BUILD=build/pws_eco``, which cuts the
-views of run 22 into ``build/pws_eco/views/``. Both releases write the
+views of run 24 into ``build/pws_eco/views/``. Both releases write the
 check's reports to ``build/views_check/``, so the reports there are those of
 the release checked last.
 
@@ -94,15 +94,15 @@ port missing from either view, and on a report that it cannot read.
 ``make views-check-bad`` shows that it fails on a view with one slowed arc, on
 an abstract without one pin and on a garbled report. On run 20 every ``in_*``,
 ``out_*``, ``ahb_*``, ``ts_sync`` and scan port agreed within 1.4 ps at SS and
-0.6 ps at FF. The views of run 22 passed ``make eco-views`` at both corners
-with the same agreement, 1.4 ps at SS (``ahb_hrdata[19]``) and 0.6 ps at FF,
+0.6 ps at FF. The views of run 24 passed ``make eco-views`` at both corners
+with much the same agreement, 1.5 ps at SS (``ahb_hrdata[10]``) and 0.6 ps at FF,
 and ``make views-check-bad BUILD=build/pws_eco`` rejected the slowed arc, the
 missing pin and the garbled report on them. The resets are the exception.
 The block bounds them by one period from the pin without clock latency, and
 the views turn that bound into a check against the clock pin, which credits
 the clock tree. The views therefore give the resets 300 ps (SS) and 192 ps
-(FF) more slack than the block has on run 20, and 300 ps and 193 ps on run
-22. The top should treat the resets as asynchronous, as described below, and
+(FF) more slack than the block has on run 20, and 301 ps and 193 ps on run
+24. The top should treat the resets as asynchronous, as described below, and
 not rely on those arcs.
 
 Outline and pins
@@ -128,10 +128,11 @@ Every signal pin sits on the die edge:
 
 The positions of every port and of every strap are in the generated
 `pin table <integration_pins.rst>`_, which ``make views-pins`` writes from
-the LEF abstract. The abstract of run 22 (``make views-pins
-BUILD=build/pws_eco``) has the same SHA-256 as run 20's, so the table holds
-for both releases. No signal uses M8 or M9, but the abstract blocks every
-layer over the whole die, so the top routes nothing across a copy.
+the LEF abstract. The abstract of run 24, which ``make eco-views`` writes to
+``build/pws_eco/views/pws_slice.lef``, has the same SHA-256 as run 20's
+(``d1c3767927e5``), so the table holds for both releases. No signal uses M8
+or M9, but the abstract blocks every layer over the whole die, so the top
+routes nothing across a copy.
 
 Power
 -----
@@ -149,8 +150,8 @@ the sustained workload and 4 mW for each 2048x39 macro and 6 mW for each
 its M9 straps, because the configuration names no feed points, so its figure
 is the block's own drop from its pins to the cells. The clean-checkout
 sign-off of run 20 read 4.81 mV (0.69%) on VDD and 4.31 mV (0.62%) on VSS
-(``ir/VDD.log``, ``ir/VSS.log``). The clean-checkout sign-off of run 22 read
-4.65 mV (0.66%) on VDD and 4.33 mV (0.62%) on VSS at the same two cells. In
+(``ir/VDD.log``, ``ir/VSS.log``). The clean-checkout sign-off of run 24 read
+4.64 mV (0.66%) on VDD and 4.49 mV (0.64%) on VSS at the same two cells. In
 both runs the worst drops are at the
 south edge, near the middle of the core. On VDD it is at the clock-tree buffer
 ``clkbuf_4_1__f_core_clk_root`` (172.26, 4.05 um). On VSS it is right beside
@@ -162,7 +163,7 @@ The drops of the two levels add. The specification allows 3% of the supply on
 each rail from the bump to the cells, and planned 2% of it for the block and
 1% for the top. On run 20 the block takes 0.69% on VDD and 0.62% on VSS, so
 the top has 2.31% and 2.38% for its drop between a bump and the block's M9
-straps. On run 22 it takes 0.66% and 0.62%, which leaves 2.34% and 2.38%. A
+straps. On run 24 it takes 0.66% and 0.64%, which leaves 2.34% and 2.36%. A
 bump plan that feeds a copy from fewer points than its M9 straps, or feeds two
 copies from one bump, adds drop inside the block as well, which needs a new
 analysis of the block with the bump sites as feed points.
@@ -229,7 +230,7 @@ and feed small trees near their pins. ``scan_clk`` is used only in shift.
      - 3.0
      - 204.4 to 212.7
 
-.. list-table:: Register clock arrival from an ideal edge at the pin, run 22
+.. list-table:: Register clock arrival from an ideal edge at the pin, run 24
    :header-rows: 1
    :widths: 14 10 14 12 14 12 24
 
@@ -242,51 +243,51 @@ and feed small trees near their pins. ``scan_clk`` is used only in shift.
      - timing view, ps
    * - ``core_clk``
      - SS
-     - 310.5
+     - 310.8
      - 333.3
-     - 365.5
-     - 55.0
-     - 250.3 to 377.5
+     - 366.5
+     - 55.7
+     - 250.2 to 378.6
    * - ``core_clk``
      - FF
-     - 199.0
-     - 216.7
+     - 199.6
+     - 216.8
      - 241.8
-     - 42.8
-     - 171.0 to 249.1
+     - 42.2
+     - 171.0 to 249.5
    * - ``hclk``
      - SS
-     - 317.0
-     - 319.4
-     - 320.7
-     - 3.7
-     - 311.6 to 326.4
+     - 317.7
+     - 319.6
+     - 321.0
+     - 3.3
+     - 312.3 to 326.7
    * - ``hclk``
      - FF
      - 204.5
-     - 206.3
-     - 208.1
-     - 3.6
-     - 201.8 to 210.9
+     - 206.5
+     - 208.4
+     - 3.9
+     - 201.7 to 211.2
    * - ``ts_clk``
      - SS
-     - 331.8
-     - 332.9
-     - 334.3
+     - 331.5
+     - 332.6
+     - 334.0
      - 2.5
-     - 325.7 to 340.0
+     - 325.4 to 339.7
    * - ``ts_clk``
      - FF
-     - 207.7
-     - 209.0
-     - 210.6
-     - 2.9
-     - 204.9 to 213.2
+     - 207.4
+     - 208.8
+     - 210.4
+     - 3.0
+     - 204.7 to 213.0
 
 The arrivals are those of the registers, from ``make views-check`` on run 20
-and ``make eco-views`` on run 22 (``build/views_check/block_*_clocks.tsv``).
-The ECO hangs its 3,606 new flops on the existing tree through 201 added
-buffers, and the registers' mean arrival is 6.6 ps later at SS and 3.8 ps
+and ``make eco-views`` on run 24 (``build/views_check/block_*_clocks.tsv``).
+The ECO hangs its 3,607 new flops on the existing tree through 200 added
+buffers, and the registers' mean arrival is 6.6 ps later at SS and 3.9 ps
 later at FF than on run 20. The last column is the timing views' rising ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at zero input slew. These include the SRAM macros,
 which the tree clocks early on purpose. On run 20 every macro is clocked 33.9
@@ -294,15 +295,16 @@ to 70.6 ps before the registers' mean at SS (``make clock-offsets``). The
 `offset table <clock_offsets.rst>`_ gives each macro's offset at SS and FF and
 what it buys. At FF every macro is early as well, from 6.6 ps
 (``u_lookup.u_way[0]``) to 38.7 ps, and every macro keeps at least 10.2 ps of
-hold slack as built. Run 22 keeps the macros' branches, so its offsets grow
-with the registers' mean. They are 38.7 to 77.1 ps at SS against the limit of
-100 ps (``make clock-offsets`` in ``make eco-targets``) and 8.4 ps
-(``u_lookup.u_way[0]``) to 42.3 ps at FF, and every macro keeps at least 10.6
+hold slack as built. Run 24 keeps the macros' branches, so its offsets grow
+with the registers' mean. They are 40.6 to 77.2 ps at SS against the limit of
+100 ps (``make clock-offsets`` in ``make eco-targets``) and 8.8 ps
+(``u_lookup.u_way[0]``) to 42.5 ps at FF, and every macro keeps at least 10.9
 ps of hold slack as built (the `offset table of release 1.1
 <clock_offsets_eco.rst>`_, from ``make eco-offset-table``).
 
 The ``BUFx4`` driver that the block's SDC puts on the pin adds 8.7 to 10.0 ps
-to each arrival at SS and 4.0 to 4.6 ps at FF on both runs. With it the
+to each arrival at SS and 4.0 to 4.6 ps at FF on run 20, and 8.8 to 10.0 ps
+and 4.0 to 4.6 ps on run 24. With it the
 flow's final report (``build/pws_slice/reports/final_summary.txt``, and
 ``build/pws_eco/reports/final_summary.txt`` from ``make eco``) reads these
 register arrivals:
@@ -361,7 +363,7 @@ register arrivals:
      - 2.9
      - 212.7
 
-.. list-table:: Register clock arrival with the SDC's driver on the pin, run 22
+.. list-table:: Register clock arrival with the SDC's driver on the pin, run 24
    :header-rows: 1
    :widths: 14 10 14 12 14 12 24
 
@@ -374,67 +376,67 @@ register arrivals:
      - sign-off mean, ps
    * - ``core_clk``
      - SS
-     - 320.5
+     - 320.8
      - 343.3
-     - 375.5
-     - 55.0
+     - 376.5
+     - 55.7
      - 343.6
    * - ``core_clk``
      - FF
-     - 203.6
-     - 221.2
-     - 246.4
-     - 42.7
+     - 204.2
      - 221.3
+     - 246.3
+     - 42.1
+     - 221.4
    * - ``hclk``
      - SS
-     - 326.5
-     - 328.9
-     - 330.2
-     - 3.8
+     - 327.2
      - 329.1
+     - 330.5
+     - 3.3
+     - 329.2
    * - ``hclk``
      - FF
-     - 208.9
-     - 210.7
-     - 212.4
-     - 3.5
-     - 210.7
+     - 208.8
+     - 210.9
+     - 212.8
+     - 4.0
+     - 210.9
    * - ``ts_clk``
      - SS
-     - 340.5
-     - 341.6
-     - 343.0
+     - 340.3
+     - 341.4
+     - 342.8
      - 2.5
-     - 342.0
+     - 341.7
    * - ``ts_clk``
      - FF
-     - 211.7
-     - 213.0
-     - 214.6
+     - 211.5
+     - 212.8
+     - 214.4
      - 2.9
-     - 213.2
+     - 213.0
 
 The last column is sign-off's mean register arrival (``clock_arrival_*`` in
 ``report.json``, the mean of the register sinks in
-``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``). On run 22 it is
+``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``). On run 24 it is
 the mean of the same sinks in the timing reports of sign-off's slack group,
 whose partial report gives no ``clock_arrival_*``. It lies up to 0.4 ps over
-the flow's figures on both runs. ``make clock-skew`` reads the same
+the flow's figures on run 20 and up to 0.3 ps on run 24. ``make clock-skew`` reads the same
 ``core_clk`` skew, 38.0 ps at SS against its limit of 60 ps. ``make
 insertion-delay`` puts the latest register at 358.2 ps at SS against its
-limit of 380 ps (385.7 ps with the late derate). On run 22 (``make
-eco-targets``) the two read 55.0 ps and 375.6 ps (407.5 ps with the late
+limit of 380 ps (385.7 ps with the late derate). On run 24 (``make
+eco-targets``) the two read 55.7 ps and 376.5 ps (408.7 ps with the late
 derate), so both are met with little room. Its latest register is
-``u_repack.u_engine[0].queue[2][17]``, in the engine's read queue.
+``u_repack.u_engine[0].ch_label[14]``, one of the engine's channel registers.
 
 The block's port budgets count from the mean register arrival, so the
 insertion delay cancels when the neighbours' registers are clocked together
 with the slice's. The chip's tree should therefore deliver ``core_clk`` to
 each copy's pin earlier than to the parser's and traffic manager's
 registers by the mean insertion delay, 327 ps at SS and 213 ps at FF on run 20
-and 333 ps and 217 ps on run 22. A top whose tree was balanced for release
-1.0 therefore sees release 1.1's registers 6.6 ps later at SS and 3.8 ps
+and 333 ps and 217 ps on run 24. A top whose tree was balanced for release
+1.0 therefore sees release 1.1's registers 6.6 ps later at SS and 3.9 ps
 later at FF, which the port budgets must absorb. A tree that is balanced at
 SS and scales differently to FF moves the neighbours' edges against the
 slice's by the difference.
@@ -443,7 +445,7 @@ The timing card launches ``ts_sync`` with ``ts_clk``, so its budget counts
 from the ``ts_clk`` pin and the two must be routed together. ``hclk`` needs
 no alignment with ``core_clk``. Its budgets count from the mean arrival of
 the ``hclk`` registers, so the fabric's registers should be clocked that much
-after the slice's ``hclk`` pin, 318 ps at SS (319 ps on run 22).
+after the slice's ``hclk`` pin, 318 ps at SS (320 ps on run 24).
 
 Port timing
 -----------
@@ -504,22 +506,25 @@ therefore that of the paths to those registers, which now bind as tightly as
 the egress register's. At SS sign-off gives 40.5 ps of slack into
 ``u_ingress.host_slot`` and 40.3 ps into ``u_egress.egress[71]``
 (``timing/func/SS/sta.tsv``). Release 1.1 puts the host slot ahead of
-markers, so on run 22 ``out_ready`` no longer reaches ``u_ingress.host_slot``.
-Its tightest paths at SS are those into ``u_ingress.ready``, with 17.1 ps of
-slack, and the marker registers (17.6 ps into ``u_ingress.marker_beats[1]``),
-while the egress register keeps 24.7 ps (``u_egress.egress[8]``) in the same
-report of sign-off's slack group. The earliest arrival is still set by the
-egress register on both runs.
+markers, so on run 24 ``out_ready`` no longer reaches ``u_ingress.host_slot``.
+It still reaches ``u_ingress.ready``, ``u_ingress.marker_last`` and
+``u_ingress.marker_slot``, but at SS each of them has a worse path from
+``in_valid`` or ``in_eop`` (5.3 ps of slack into ``u_ingress.ready`` and
+2.6 ps into ``u_ingress.marker_last``, the least of the block), and the same
+report of sign-off's slack group lists only that path for each register. Of
+the paths it lists from ``out_ready``, the tightest are those into the egress
+register, with 31.0 ps of slack (``u_egress.egress[200]``). The earliest
+arrival is still set by the egress register on both runs.
 
 The timing views give the same timing counted from the clock edge at the
 block pin, which is what a top that uses them sees. The table gives the
-worst port of each group on run 20 (``make views-check``) and on run 22
+worst port of each group on run 20 (``make views-check``) and on run 24
 (``make eco-views``), with the SDC's uncertainty included. The reports are
 ``build/views_check/top_*.rpt``. An
 input must arrive by the latest time and must not change before the
 earliest. An output changes between its two clock-to-output times.
 
-.. list-table:: Port timing of the views from the clock pin, runs 20 and 22
+.. list-table:: Port timing of the views from the clock pin, runs 20 and 24
    :header-rows: 1
    :widths: 18 20 15 15 16 16
 
@@ -527,50 +532,50 @@ earliest. An output changes between its two clock-to-output times.
      - figure
      - run 20, SS, ps
      - run 20, FF, ps
-     - run 22, SS, ps
-     - run 22, FF, ps
+     - run 24, SS, ps
+     - run 24, FF, ps
    * - ``in_*`` inputs
      - latest, earliest arrival
      - 745.7, 295.9
      - 766.7, 194.2
-     - 726.4, 296.3
-     - 758.8, 195.1
+     - 706.4, 296.6
+     - 753.3, 194.7
    * - ``in_ready``
      - clock to output
      - 520.4 to 605.3
      - 310.9 to 357.4
-     - 499.5 to 576.7
-     - 307.0 to 352.3
+     - 544.1 to 630.8
+     - 322.3 to 371.5
    * - ``out_*`` outputs
      - clock to output
      - 405.3 to 670.5
      - 248.8 to 393.3
-     - 405.3 to 669.9
-     - 248.8 to 393.4
+     - 406.1 to 667.4
+     - 249.4 to 391.7
    * - ``out_ready``
      - latest, earliest arrival
      - 736.1, 230.0
      - 747.1, 161.7
-     - 718.6, 218.7
-     - 726.4, 151.3
+     - 729.0, 232.1
+     - 734.3, 159.7
    * - ``ahb_*`` inputs
      - latest, earliest arrival
      - 1,921.3, 237.5
      - 2,272.8, 170.3
-     - 1,922.2, 237.9
-     - 2,273.5, 170.9
+     - 1,922.6, 236.1
+     - 2,273.8, 169.9
    * - ``ahb_*`` outputs
      - clock to output
      - 470.0 to 862.1
      - 276.4 to 470.1
-     - 472.6 to 868.6
-     - 277.9 to 473.1
+     - 471.9 to 868.8
+     - 277.6 to 473.6
    * - ``ts_sync``, from ``ts_clk``
      - latest, earliest arrival
      - 6,845.6, -190.3
      - 7,495.6, -31.9
-     - 6,847.0, -188.5
-     - 7,496.5, -30.9
+     - 6,843.4, -193.0
+     - 7,494.7, -32.8
 
 For example, at SS the mean ``core_clk`` arrival is 326.7 ps, so the
 ingress data may arrive until 745.7 - 326.7 = 419.0 ps after the common edge,
@@ -582,12 +587,12 @@ more than its own shortest clock-to-output and wire and those 18.7 ps breaks
 hold at the slice. In the same way ``ts_sync`` may change no earlier than
 31.9 ps before the ``ts_clk`` edge at the pins at FF.
 
-On run 22 the mean ``core_clk`` arrival is 333.3 ps at SS and 216.7 ps at FF.
-The ingress data may arrive until 726.4 - 333.3 = 393.1 ps after the common
-edge (``in_valid`` binds on both runs), which leaves 63.1 ps over the 330 ps
-budget. On the hold side the ingress data may change no earlier than 37.0 ps
-before the common edge at SS and 21.6 ps before it at FF, and ``ts_sync`` no
-earlier than 30.9 ps before the ``ts_clk`` edge at FF. The ingress hold margin
+On run 24 the mean ``core_clk`` arrival is 333.3 ps at SS and 216.8 ps at FF.
+The ingress data may arrive until 706.4 - 333.3 = 373.1 ps after the common
+edge (``in_valid`` binds on both runs), which leaves 43.1 ps over the 330 ps
+budget. On the hold side the ingress data may change no earlier than 36.7 ps
+before the common edge at SS and 22.1 ps before it at FF, and ``ts_sync`` no
+earlier than 32.8 ps before the ``ts_clk`` edge at FF. The ingress hold margin
 stays the one to watch.
 
 Scan
@@ -604,12 +609,12 @@ chains shift together at up to 100 MHz.
    * - chains
      - clock in function
      - flops each, run 20
-     - flops each, run 22
+     - flops each, run 24
      - ports
    * - 0 to 15
      - ``core_clk``
      - 1,803 or 1,804
-     - 1,734 to 2,275
+     - 1,734 to 2,263
      - ``scan_in[k]``, ``scan_out[k]``, below the chain's strip of the
        south edge
    * - 16
@@ -628,11 +633,11 @@ ASAP7's scan flop has only an inverted output, so the data inverts along a
 chain. ``flow/scan_stitch.tcl`` builds the chains and prints their lengths.
 On run 20 ``make scan-sim`` shifted the routed netlist for 2,316 ``scan_clk``
 cycles at 10 ns, without cell delays, and every chain passed. The ECO stitches
-its 3,606 new flops into the existing chains, which leaves them uneven. On
-run 22 the chains hold 30,475 flops and the longest (chain 4) has 2,275, so a
-load takes 2,275 cycles, 26% more than on run 20. ``make eco-scan-sim``
-shifted its routed netlist for 2,787 cycles in the same way, and every chain
-passed.
+its 3,607 new flops into the existing chains, which leaves them uneven. On
+run 24 the chains of the routed netlist hold 30,476 flops and the longest
+(chain 4) has 2,263, so a load takes 2,263 cycles, 25% more than on run 20.
+``make eco-scan-sim`` shifted its routed netlist for 2,775 cycles in the same
+way, and every chain passed.
 In shift, ``scan_in`` and ``scan_out`` are timed at 4,000 ps in and out
 against the mean ``scan_clk`` arrival, which is the tester's 40% of the
 period.
@@ -647,10 +652,10 @@ after the pin at SS, and from 106.7 to 1,117.4 ps at FF. Against a rising
 ``scan_en`` must come at least 194.2 ps (SS) and 137.1 ps (FF) after one edge,
 and at least 2,134.1 ps (SS) and 1,120.3 ps (FF) before the next. The ECO
 hangs the scan-enable pins of its new flops and clock gates on the existing
-tree. On run 22 (``make views-scan-en BUILD=build/pws_eco``) ``scan_en``
-reaches 30,545 pins from 166.9 to 2,636.2 ps after the pin at SS and from
-95.6 to 1,249.3 ps at FF, so a change must come at least 223.2 ps (SS) and
-150.9 ps (FF) after one edge and at least 2,409.5 ps (SS) and 1,182.6 ps (FF)
+tree. On run 24 (``make views-scan-en BUILD=build/pws_eco``) ``scan_en``
+reaches 30,546 pins from 174.1 to 2,504.9 ps after the pin at SS and from
+101.1 to 1,228.9 ps at FF, so a change must come at least 215.1 ps (SS) and
+145.7 ps (FF) after one edge and at least 2,353.6 ps (SS) and 1,200.8 ps (FF)
 before the next. Each copy has
 its own tree, so the top only has to bring ``scan_en`` to the four copies
 inside that window, buffered as a tree of its own. ``scan_mode`` changes only
@@ -735,7 +740,7 @@ checked:
 * antenna values in the abstract, which the platform's rules do not give.
 
 Sign-off of run 20 passed all 27 of its checks that apply, and the
-clean-checkout sign-off of run 22 all 29 of its own.
+clean-checkout sign-off of run 24 all 29 of its own.
 
 The block keeps a hold reserve for flat timing of the chip, which can read
 hold inside a block 4 to 6 ps worse than the block alone. The ECO stage
@@ -753,11 +758,11 @@ scan input is 11.6 ps, on ``scan_in[15]`` at FF in the functional mode, and
 11.1 ps in the shift mode. No other corner has less at a port. The ingress
 hold margin above is therefore the one for the top to watch.
 
-Release 1.1's repair rounds keep the same reserve. On run 22 sign-off's least
-internal hold slack is 7.4 ps at FF in both modes, from
+Release 1.1's repair rounds keep the same reserve. On run 24 sign-off's least
+internal hold slack is 7.5 ps at FF in both modes, from
 ``u_egress.egress[33]`` to the scan input of ``u_egress.skid[33]``. The flow's
-final report reads 5.6 ps as its least at FF. Sign-off's least hold slack at
-an input port is 13.7 ps, from ``in_eop`` to ``u_ingress.expect_first`` in the
-functional mode at FF, and 13.0 ps in the shift mode. The least at a scan
-input is 16.5 ps, on ``scan_in[6]`` at FF in the functional mode, and 15.8 ps
-in the shift mode. No other corner has less at a port on run 22 either.
+final report reads 5.9 ps as its least at FF. Sign-off's least hold slack at
+an input port is 14.1 ps, from ``in_data[261]`` to ``u_ingress.s0_data[261]`` in the
+functional mode at FF, and 13.5 ps in the shift mode. The least at a scan
+input is 17.5 ps, on ``scan_in[6]`` at FF in the functional mode, and 16.9 ps
+in the shift mode. No other corner has less at a port on run 24 either.

@@ -202,6 +202,15 @@ entered. It can be one cycle later, cycle 12, while the egress still carries
 the extra beat of an earlier packet that grew (control-word insert). The debt
 rule below keeps that backlog to one beat. The fixed limit is 14 cycles.
 
+The limit assumes that the source sends the packet's first two beats back to
+back. Where the control word is stripped, the first egress beat also carries
+bytes of the second ingress beat, so it leaves at cycle 11 or four cycles
+after the second beat transfers, whichever is later. A pause of the source
+between the first two beats therefore adds to the latency counted from the
+first beat. Counted from the ingress beat that the first egress beat needs
+last (the second beat of a stripped packet, otherwise the first), the limit
+holds with pauses as well.
+
 The scheduler keeps an *egress debt*: at each start of packet it adds the
 packet's beat count, plus one beat when the length in the metadata could grow
 by a beat with a control word inserted (a length whose remainder modulo 64 is

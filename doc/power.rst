@@ -17,10 +17,10 @@ come from the clean-checkout sign-off of commit ``895804f``, which built the lay
 clean checkout (its ``final.odb`` has the same SHA-256) and ran ``make signoff
 SIGNOFF_FLAGS=--record`` on it.
 
-Release 1.1 is run 22, the functional ECO of the repacketizer engine on that layout, in
-``build/pws_eco/final.odb`` (SHA-256 ``270015e7d157``, ``make eco``). Its figures are given beside
-run 20's wherever they differ. Sign-off's power figures of run 22 come from the clean-checkout
-``make signoff SIGNOFF_FLAGS=--record`` of commit ``306fac5``, which rebuilt run 20 and run 22 with
+Release 1.1 is run 24, the functional ECO of the repacketizer engine on that layout, in
+``build/pws_eco/final.odb`` (SHA-256 ``0396ca5b46d8``, ``make eco``). Its figures are given beside
+run 20's wherever they differ. Sign-off's power figures of run 24 come from the clean-checkout
+``make signoff SIGNOFF_FLAGS=--record`` of commit ``d0a2f01``, which rebuilt run 20 and run 24 with
 the same final DEFs and ran the whole sign-off of both (``build/signoff_eco``).
 
 .. list-table::
@@ -40,10 +40,10 @@ the same final DEFs and ran the whole sign-off of both (``build/signoff_eco``).
      - run 20: hold-buffer area, by the stage that added the cells
    * - whole sign-off run ``build/signoff_eco`` (``report.json``, ``power/instances.tsv`` and
        ``power/clocks.log``)
-     - run 22: power of the whole workload run, and each instance's power
+     - run 24: power of the whole workload run, and each instance's power
    * - ``make eco-targets``, which runs ``idle-power``, ``slvt-cells`` and ``hold-buffers`` with
        ``TARGET_DB=build/pws_eco/final.odb``
-     - run 22: the same figures as the three scripts above
+     - run 24: the same figures as the three scripts above
 
 Sustained workload
 ------------------
@@ -90,11 +90,11 @@ The rows are split by instance from ``power/instances.tsv``. Their sums are the 
 macros with their allowance (estimate). Of the standard cells' 24.54 mW, 12.43 mW is sequential,
 5.64 mW combinational and 6.47 mW in the clock trees.
 
-Sign-off's power check passed on run 22 with the same workload run (9,139 ns). Its rows below are
+Sign-off's power check passed on run 24 with the same workload run (9,139 ns). Its rows below are
 the sums of ``power/instances.tsv``, with the split into sequential, combinational and clock by the
 groups in ``power/clocks.log``, and they equal the figures of its ``report.json``.
 
-.. list-table:: Sustained workload, run 22
+.. list-table:: Sustained workload, run 24
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -104,13 +104,13 @@ groups in ``power/clocks.log``, and they equal the figures of its ``report.json`
      - leakage
      - total
    * - standard cells
-     - 15.83
-     - 8.94
-     - 0.19
-     - 24.97
+     - 15.80
+     - 8.93
+     - 0.18
+     - 24.90
    * - macros, from their views (estimate)
      - 20.75
-     - 0.19
+     - 0.18
      - 1.80
      - 22.74
    * - macro allowance (estimate)
@@ -122,11 +122,11 @@ groups in ``power/clocks.log``, and they equal the figures of its ``report.json`
      -
      -
      -
-     - 111.71
+     - 111.65
 
-The total of run 22 is 111.7 mW (1,021 nJ over the run), 36.58 mW internal, 9.13 mW switching and
-1.99 mW leakage. Of the standard cells' 24.97 mW, 12.48 mW is sequential, 5.89 mW combinational and
-6.59 mW in the clock trees. Its standard cells draw 0.43 mW (1.7%) more than run 20's, and the
+The total of run 24 is 111.6 mW (1,020 nJ over the run), 36.55 mW internal, 9.11 mW switching and
+1.98 mW leakage. Of the standard cells' 24.90 mW, 12.49 mW is sequential, 5.83 mW combinational and
+6.58 mW in the clock trees. Its standard cells draw 0.37 mW (1.5%) more than run 20's, and the
 macros' figures do not change.
 
 Full load and idle
@@ -165,11 +165,11 @@ gates stop every group, and only the ungated branch, the trunk up to the root ga
 ``hclk`` and ``ts_clk`` domains are clocked. The macros draw 45.2 mW at full load and 1.8 mW at idle
 (estimates), which is their leakage.
 
-On run 22 (``make idle-power TARGET_DB=build/pws_eco/final.odb``, part of ``make eco-targets``,
+On run 24 (``make idle-power TARGET_DB=build/pws_eco/final.odb``, part of ``make eco-targets``,
 with the flow's ``build/pws_eco/final.spef``) the testbench gives the same two windows, and idle
-standard-cell power is 4.30% of full load. The macros draw the same 45.2 and 1.8 mW.
+standard-cell power is 4.28% of full load. The macros draw the same 45.2 and 1.8 mW.
 
-.. list-table:: Full load and idle, run 22
+.. list-table:: Full load and idle, run 24
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -179,15 +179,15 @@ standard-cell power is 4.30% of full load. The macros draw the same 45.2 and 1.8
      - clock (mW)
      - standard cells (mW)
    * - full load
-     - 24.727
-     - 12.463
-     - 12.656
-     - 49.845
+     - 24.735
+     - 12.346
+     - 12.643
+     - 49.723
    * - idle
-     - 0.847
-     - 0.435
-     - 0.863
-     - 2.145
+     - 0.849
+     - 0.417
+     - 0.860
+     - 2.127
 
 Leakage and threshold voltage
 -----------------------------
@@ -237,7 +237,7 @@ macro branches (1,496 of them drive a clock net of ``final.def``), with 83 rebuf
 They carry about three quarters of the standard-cell leakage, and standard-cell leakage is 0.12 mW,
 about 6% of the idle standard-cell power.
 
-.. list-table:: Leakage by threshold voltage, run 22
+.. list-table:: Leakage by threshold voltage, run 24
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -247,24 +247,24 @@ about 6% of the idle standard-cell power.
      - leakage (uW)
      - share of leakage
    * - RVT
-     - 84,989
-     - 83.3%
+     - 84,971
+     - 83.8%
      - 13.7
-     - 7.2%
-   * - LVT
-     - 12,320
-     - 12.1%
-     - 14.7
      - 7.7%
+   * - LVT
+     - 12,199
+     - 12.0%
+     - 14.5
+     - 8.2%
    * - SLVT
-     - 4,755
-     - 4.66%
-     - 161.7
-     - 85.1%
+     - 4,255
+     - 4.20%
+     - 148.8
+     - 84.1%
    * - standard cells
-     - 102,064
+     - 101,425
      -
-     - 190.1
+     - 177.1
      -
    * - macros (estimate)
      - 14
@@ -272,12 +272,14 @@ about 6% of the idle standard-cell power.
      - 1,804.6
      -
 
-On run 22 SLVT cells are 4.66% of cells (4,755 of 102,012, ``make slvt-cells
-TARGET_DB=build/pws_eco/final.odb``), against the same limit. Only 1,652 of them drive a clock net
-of its ``final.def``. Most of the others were added by repair (1,969 rebuffers, 396 slew buffers and
-373 fanout buffers, against 83 rebuffers and 4 slew buffers on run 20), and 325 are cells of the
-copied cones. On run 22 the SLVT cells carry 85% of the standard-cell leakage, which grows to 0.19
-mW, about 9% of run 22's idle standard-cell power.
+On run 24 SLVT cells are 4.20% of cells (4,255 of 101,373, ``make slvt-cells
+TARGET_DB=build/pws_eco/final.odb``), against the same limit. Only 1,651 of them drive a clock net
+of its ``final.def``. Most of the others were added by repair (1,531 rebuffers, 366 slew buffers and
+410 fanout buffers, against 83 rebuffers and 4 slew buffers on run 20), and 252 are cells of the
+copied cones. The cell counts of run 24 in the table are counted in its ``final.def``, leaving out
+the same cells. On run 24 the SLVT cells carry 84%
+of the standard-cell leakage, which grows to 0.18 mW, about 8% of run 24's idle
+standard-cell power.
 
 Hold buffers
 ------------
@@ -322,12 +324,12 @@ reserve for flat timing of the chip. Most hold buffers are the smallest delay ce
 ``hold<N>`` cells in ``final.def`` are ``HB1xp67``). The 2,802 hold buffers draw 0.10 mW of the
 sustained workload's power (the ``hold<N>`` instances in sign-off's ``power/instances.tsv``).
 
-On run 22 (``make hold-buffers TARGET_DB=build/pws_eco/final.odb``) the 7,165 marked cells take
-461.9 um2, which is 2.56% of the 18,040.1 um2 of standard cells, against the same limit. Release
-1.1's two repair rounds mark their cells as the ECO stage, like release 1.0's own ECO stage, and
+On run 24 (``make hold-buffers TARGET_DB=build/pws_eco/final.odb``) the 7,098 marked cells take
+460.6 um2, which is 2.56% of the 17,981.9 um2 of standard cells, against the same limit. Release
+1.1's three repair rounds mark their cells as the ECO stage, like release 1.0's own ECO stage, and
 keep the same 6 ps reserve.
 
-.. list-table:: Hold buffers by stage, run 22
+.. list-table:: Hold buffers by stage, run 24
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -347,19 +349,19 @@ keep the same 6 ps reserve.
      - 9
      - 297
    * - ECO
-     - 4,720
+     - 4,652
      - 30
-     - 1
-     - 4,751
+     - 2
+     - 4,684
    * - all
-     - 6,307
+     - 6,239
      - 808
-     - 50
-     - 7,165
+     - 51
+     - 7,098
 
 The ECO swept 246 hold buffers with the engine's old logic, so the clock tree and route rows are
 smaller than on run 20. Most of the new cells come from release 1.1's first repair round. On the
-ECO's first route it found 1,903 hold misses at FF (worst -33.1 ps), and it took the hold buffers
-from 2,556 to 6,935 (``build/pws_eco/reports/eco_repair_before.txt`` and ``eco_repair_after.txt``,
-which ``make eco`` prints). Of the 7,165, 5,164 are ``HB1xp67``. On run 22 the 7,165 hold buffers
+ECO's first route it found 1,885 hold misses at FF (worst -39.9 ps), and it took the hold buffers
+from 2,556 to 6,676 (``build/pws_eco/reports/eco_repair_before.txt`` and ``eco_repair_after.txt``,
+which ``make eco`` prints). Of the 7,098, 4,970 are ``HB1xp67``. On run 24 the 7,098 hold buffers
 draw 0.11 mW of the sustained workload's power.

@@ -444,6 +444,16 @@ cause, the fix and the figures before and after.
      - 0
      - 17,982
      - 101,373
+   * - 24, again
+     - release run of commit d0a2f01 (same final DEF as run 24)
+     - routed, sign-off
+     - +2.6 (sign-off)
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 17,984
+     - 77,872 synthesized (sign-off's count)
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a

@@ -41,8 +41,9 @@ payload drained  refilled     refilled  refilled  refilled  under dips
 256     8.0000   8.0000       8.0000    8.0000    8.0000    8.0000 (0.799)
 ======= ======== ============ ========= ========= ========= ============
 
-The table is from the release run of commit 306fac5 (section Release run
-of commit 306fac5). An earlier table gave 8.0038 and 8.0077 at 104 bytes,
+The table is from the release run of commit d0a2f01 (section Release run
+of commit d0a2f01), which gave the same figures as that of commit 306fac5.
+An earlier table gave 8.0038 and 8.0077 at 104 bytes,
 which no later run repeated. Under dips the run counts the packet that closes
 the window in with it, so 7.9933 at 104 bytes passes.
 
@@ -438,9 +439,37 @@ A second probe copy with ``in_valid`` low in half the cycles inside packets
 (not kept) still found plain packets later than 14 cycles, 151 with the fix
 against 152 in release 1.0 over its seeds. These come from before the engine
 change. A first beat whose control word is stripped waits for the packet's
-next beat, and a source that pauses there delays it. The requirements do not
-say whether the source's pauses count in the 14 cycles, and this is listed
-as an open item.
+next beat, and a source that pauses there delays it.
+
+A third probe copy (not kept) measured these packets both ways. It raises
+``random``'s share of source pauses inside packets from 15% to 50% and
+prints, beside the bench's own latency from the first ingress beat, the
+latency from the ingress beat that the first egress beat needs last (the
+second beat where the control word is stripped, otherwise the first). Over
+seeds 1 to 60, counting only packets with ``out_ready`` high since they
+entered:
+
+=============== ===================== ====================== ================
+RTL             over 14 from the      over 14 from the beat  worst from the
+                first beat            needed last            beat needed last
+=============== ===================== ====================== ================
+release 1.0     34                    0                      14
+release 1.1     25                    0                      12
+=============== ===================== ====================== ================
+
+Seeds 1 to 120 gave 58 and 54 over 14 from the first beat, and 9 and 13
+with spells of backpressure (``+spell_max=4``), and none from the beat
+needed last (worst 14 in release 1.0 and 13 in release 1.1, each with
+``out_ready`` low in the cycle the packet entered). Every
+packet over 14 had its control word stripped and its second beat 11 to 24
+cycles after the first. The egress sends a stripped beat only once the
+packet's next beat is behind it in the FIFO (``beat_ready`` in
+``pws_egress.sv``, the same in both releases), so the first beat leaves at
+cycle 11 or four cycles after the second beat, whichever is later. At the
+bench's own 15% no packet is late. The interface document (section Latency
+and rate) now states that the limit assumes a packet's first two beats back
+to back and holds from the beat needed last. No kept bench run checks the
+second measure, and only ``random`` was probed with the higher pause share.
 
 ECO of the fix
 ~~~~~~~~~~~~~~
@@ -580,6 +609,40 @@ not move sign-off's figure from 24c. The final DEF of 24 is
 cells and removes 2,431 in the first round, has 101,373 standard cells
 (17,981.9 um2) with 7,098 hold buffers and 4,255 SLVT cells (4.20%), no
 global-route overflow and no router DRC marker.
+
+Release run of commit d0a2f01
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+d0a2f01 (116 minutes). It rebuilt release 1.0 with the final DEF of run 20
+(``00b7a6529d128ea2``), then the ECO with the final DEF of run 24
+(``1041749c4b0065ff``, the same as the run in the working copy, with the same
+five threshold swaps), and signed off both. ``runs/signoff.csv`` holds the
+figures that it recorded::
+
+  SIGNOFF PASS pws_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS pws_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  figures (pws_eco): setup_slack_ns=0.002633 hold_slack_ns=0.007466 power_mw=111.65 ir_drop_pct=0.663
+
+On run 24 every project script passed: all eight targets (core_clk skew
+55.68 ps, insertion delay 376.47 ps, offsets at most 77.20 ps, Gray bus skew
+91.45 and 46.46 ps, hold buffers 2.56%, SLVT cells 4.20%, idle power 4.28%)
+and their damaged cases, the scan shift through all 18 chains (30,476
+flops), the proof of the routed netlist against the patched RTL, the check
+of the patched cones (32,270 ends, none different), the four-state run, the
+views at SS and FF, the engine rates at every payload size (the table of
+section Rate at every payload size), and the latency comparison with
+release 1.0 on all three families (16 and 27 late packets against 38 and
+45, and 2,339 on both with one-cycle dips). Coverage was 99.5% of lines and
+97.9% of branches, and the mutants check caught 29 of 30 and 18 of 20, with
+the survivors of section Mutants.
+
+Two targets failed, each on listed misses: ``make bench-misses`` of release
+1.0 (its three runs, as before) and ``make eco-bench-misses``. Of the latter's
+five runs, ``engine_small`` (3.71 against 8), ``engine_sizes_small`` at 8 and
+16 bytes (3.71 and 6.92 refilled) and ``line_rate`` seed 1 with one-cycle dips
+(a plain packet at cycle 13) fail. Release 1.0's other latency miss,
+``random`` seed 73 with spells, passes on release 1.1.
 
 One-beat engine packets in free egress cycles on beat slots (attempt, not taken)
 --------------------------------------------------------------------------------

@@ -21,19 +21,19 @@ pws_eco,bench_load_start_ns,1372.34
 pws_eco,bench_packets_125_per_cycle,0.3333
 pws_eco,bench_packets_per_cycle,0.5
 pws_eco,bench_repack_bytes_per_cycle,4.5579
-pws_eco,cell_area_um2,18042.4
+pws_eco,cell_area_um2,17984.2
 pws_eco,core_area_um2,87703.1
 pws_eco,die_area_um2,89005.3
 pws_eco,excepted_endpoints,546
 pws_eco,exceptions,20
-pws_eco,hold_slack_ns,0.007425
+pws_eco,hold_slack_ns,0.007466
 pws_eco,max_delays_ns,11.2407
 pws_eco,period_ns,0.7407
-pws_eco,power_mw,111.707
-pws_eco,setup_slack_ns,0.008572
-pws_eco,synth_cells,78260
-pws_eco,timed_endpoints,125370
-pws_eco,wire_length_um,1.16061e+06
+pws_eco,power_mw,111.645
+pws_eco,setup_slack_ns,0.002633
+pws_eco,synth_cells,77872
+pws_eco,timed_endpoints,125374
+pws_eco,wire_length_um,1.15693e+06
 pws_slice,bench_engine_128_paired_payload_bytes_per_cycle,8
 pws_slice,bench_engine_128_refilled_payload_bytes_per_cycle,8
 pws_slice,bench_engine_256_paired_payload_bytes_per_cycle,8
