@@ -644,6 +644,13 @@ five runs, ``engine_small`` (3.71 against 8), ``engine_sizes_small`` at 8 and
 (a plain packet at cycle 13) fail. Release 1.0's other latency miss,
 ``random`` seed 73 with spells, passes on release 1.1.
 
+Afterwards, in the same checkout, ``signoff run signoff/pws_eco.toml
+--release`` applied sign-off's release bars to run 24 and compared its
+figures with ``runs/signoff.csv``::
+
+  PASS  record       37 of 37 items passed, 0 s
+  SIGNOFF PASS pws_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 One-beat engine packets in free egress cycles on beat slots (attempt, not taken)
 --------------------------------------------------------------------------------
 
