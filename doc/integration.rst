@@ -679,11 +679,14 @@ power-up each reset must be held for its minimum length once its clock runs.
      - a reset of this domain alone
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - clears the datapath, counters, engine channels and the timestamp
-       receiver, and keeps the tables. Packets inside are lost, and a packet
-       on the egress is cut short. The host port answers core addresses with
-       an ERROR response. A waiting access gets ERROR too, and such a write
-       may or may not have taken effect.
+     - clears the datapath, counters, the timestamp receiver and every
+       engine channel register (each reads 0, so every channel is disabled),
+       and keeps the tables. Packets inside are lost, and a packet on the
+       egress is cut short. The host port answers core addresses with an
+       ERROR response, also just after the release (interface document,
+       section Host port). A waiting access gets ERROR too, and such a write
+       may or may not have taken effect. Interrupt events on their way to
+       ``IRQ_STATUS`` are lost (interface document, section Resets).
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - clears the host port registers. ``TS_RATE`` returns to 0, which stops

@@ -117,8 +117,11 @@ the beats of a packet.
 The slice starts a packet only in a *slot*. Slots are every second cycle of a
 free-running slot counter, so at most one packet starts every two cycles.
 While the next beat would be a first beat, ``in_ready`` is high only in the
-cycles that the start-of-packet scheduler grants. Inside a packet ``in_ready``
-is high whenever the packet FIFO has room. A slot is withheld:
+cycles that the start-of-packet scheduler grants. A slot is granted only when
+``in_valid`` was high in the cycle before it, so a first beat raised in a slot
+cycle after a cycle with ``in_valid`` low waits for the next slot. Inside a
+packet ``in_ready`` is high whenever the packet FIFO has room. A slot is
+withheld:
 
 * while the core domain is in reset,
 * while the packet FIFO lacks room,
@@ -155,8 +158,9 @@ is high whenever the packet FIFO has room. A slot is withheld:
 The label entry (4 bytes) is ``{label[19:0], tc[2:0], s, ttl[7:0]}``. The
 control word (4 bytes, where the segment has one) follows it:
 ``{4'b0000, flags[3:0], frg[1:0], len[5:0], seq[15:0]}``. On a TDM segment
-``flags`` is ``{L, R, rsv[1:0]}``. An RTP header of 12 bytes follows the
-control word where the static context says so.
+``flags`` is ``{L, R, rsv[1:0]}``. An RTP header of 12 bytes follows an
+incoming control word (``cw_mode`` 2 or 3) where the static context's ``rtp``
+is set.
 
 Egress
 ------
@@ -198,9 +202,9 @@ Latency and rate
 Count the cycle in which a first beat transfers on ingress as cycle 0. A plain
 packet (one that is not repacketized) then shows its first beat with
 ``out_valid`` in cycle 11, provided ``out_ready`` has been high since it
-entered. It can be one cycle later, cycle 12, while the egress still carries
-the extra beat of an earlier packet that grew (control-word insert). The debt
-rule below keeps that backlog to one beat. The fixed limit is 14 cycles.
+entered. It can be one cycle later, cycle 12, when the egress debt (below) is
+1 at the packet's slot, as behind a packet that grew or after backpressure. The
+debt rule below keeps that backlog to one beat. The fixed limit is 14 cycles.
 
 The limit assumes that the source sends the packet's first two beats back to
 back. Where the control word is stripped, the first egress beat also carries
@@ -301,7 +305,8 @@ switched to the RFC 4385 space).
 Receive check, for ``cw_mode`` 2 or 3 with ``seq_check`` = 1 and a received
 number ``s``:
 
-* In the RFC 4385 space, ``s`` = 0 is accepted and changes no state.
+* In the RFC 4385 space, ``s`` = 0 is accepted and changes no sequence state
+  (a TDM segment still stores its L and R).
 * If ``rx_sync`` is 0, the packet is accepted, ``rx_expected`` becomes the
   successor of ``s`` and ``rx_sync`` becomes 1.
 * Otherwise let ``d`` be the number of successor steps from ``rx_expected`` to
@@ -359,7 +364,8 @@ applies:
    * - ``drop_seq``
      - late or duplicate sequence number
    * - ``drop_repack``
-     - a repacketized packet that was not admitted to the TDM buffer
+     - a repacketized packet that was not admitted to the TDM buffer, or whose
+       static context names an engine at or above ``REPACK_ENGINES``
 
 Repacketizing
 -------------
@@ -401,7 +407,8 @@ Admission of an incoming packet with sequence number ``s`` to a channel:
    dropped as ``drop_repack`` and the number is not advanced, so the packet
    turns into filler when a later one is admitted. A gap of ``slots`` or more
    packets that never fits resynchronizes the channel at ``s`` and is the only
-   loss that does not become filler.
+   loss that does not become filler. The next incoming number becomes ``s``,
+   and the packet takes a free slot or is dropped as above.
 
 Filler is ``in_payload`` bytes of the channel's filler byte. When a channel
 holds at least ``out_payload`` bytes, its engine builds one outgoing packet:
@@ -415,9 +422,9 @@ holds at least ``out_payload`` bytes, its engine builds one outgoing packet:
    * - label entry
      - ``{out_label, 3'b000, 1'b1, 8'd255}``
    * - control word
-     - ``{4'b0, L, R, 2'b0, 2'b0, 6'b0, seq}``: L and R as last stored in
-       the channel, ``seq`` the channel's ``tx_next``, which then advances in
-       the channel's own sequence space
+     - ``{4'b0, L, R, 2'b0, 2'b0, 6'b0, seq}``: L and R of the last packet
+       admitted to the channel, ``seq`` the channel's ``tx_next``, which then
+       advances in the channel's own sequence space
    * - RTP header (with ``rtp_out``)
      - ``8'h80``, ``{1'b0, pt}``, ``seq``, the timestamp when the fill ended,
        ``ssrc``
@@ -439,9 +446,12 @@ The host port is an AHB-Lite slave on ``hclk``. Every register is 32 bits and
 is accessed as a word (``ahb_hsize`` = 2, address aligned). An unmapped
 address, any other size, an unaligned address, and an access to a core
 address (0x00100 and up) while the core domain is in reset get a two-cycle
-ERROR response. A write to a read-only field is ignored. Accesses to core
-addresses wait (``ahb_hreadyout`` low) while they cross to ``core_clk`` and
-back.
+ERROR response. So does an access to a core address in the first three ``hclk``
+cycles after ``core_rst_n`` rises, while the host port still sees the core in
+reset. These are the address phases taken at the first three ``hclk`` edges
+after the rise, or four when the first edge comes too soon to capture it. A
+write to a read-only field is ignored. Accesses to core addresses wait
+(``ahb_hreadyout`` low) while they cross to ``core_clk`` and back.
 
 Registers on ``hclk``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -466,8 +476,8 @@ Registers on ``hclk``
    * - 0x00008
      - ``IRQ_STATUS``
      - W1C
-     - [0] parity error, [1] timestamp became invalid, [2] ``drop_repack``,
-       [3] ``drop_seq``
+     - [0] parity error (a packet dropped as ``drop_parity``), [1] timestamp
+       became invalid, [2] ``drop_repack``, [3] ``drop_seq``
    * - 0x0000C
      - ``IRQ_ENABLE``
      - RW
@@ -568,7 +578,8 @@ using a sequence number or being counted in ``engine_packets``.
    * - 0x14
      - ``CH_SEQ``
      - RW, RO
-     - [15:0] ``tx_next`` (RW), [31:16] next incoming number (RO)
+     - [15:0] ``tx_next`` (RW), [31:16] next incoming number (RO, 0 while
+       the channel is not synchronized)
    * - 0x18
      - ``CH_STATUS``
      - RO
@@ -580,8 +591,13 @@ Tables
 Each table entry is 39 bits, read and written as two words: word 0 holds bits
 31:0 and word 1 holds bits 38:32 in its bits 6:0. A static context is two
 such entries (``lo`` and ``hi``, four words). Writing the lower words stages
-them. Writing the last word (word 1, or word 3 of a static context) commits
-the whole entry at once. Reading any word reads the table afresh.
+them. One staging register serves every table and holds each word by its
+position in the entry. A commit writes what it holds, so the words of one entry
+must be written with no other table write between them. A label or
+mutable-state commit between the words of a static context, for example,
+replaces its staged word 1. Writing the last word (word 1, or word 3 of a
+static context) commits the whole entry at once. Reading any word reads the
+table afresh.
 
 .. list-table::
    :header-rows: 1
@@ -652,7 +668,9 @@ Each reset is active low, asserts asynchronously and is released through a
 synchronizer in its own domain. While a domain is in reset its ports accept
 nothing: ``in_ready`` and ``out_valid`` are low during a core reset, and
 ``ahb_hreadyout`` is low during a host reset. A transfer offered in the first
-cycle after a reset ends waits until the domain leaves reset.
+cycle after a reset ends waits until the domain leaves reset, except a host
+access to a core address after a core reset, which gets ERROR (section Host
+port).
 
 .. list-table::
    :header-rows: 1
@@ -663,12 +681,18 @@ cycle after a reset ends waits until the domain leaves reset.
      - effect
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - clears the datapath, counters, engine channels and the timestamp
-       receiver. Packets inside the slice are lost, and a packet on the egress
-       is cut short. Table contents are kept. A host access that is waiting
-       for the core gets an ERROR response, and such a write may or may not
-       have taken effect. Host accesses to core addresses get ERROR while the
-       core is in reset.
+     - clears the datapath, counters, the timestamp receiver and every engine
+       channel register (each reads 0, so every channel is disabled). Packets
+       inside the slice are lost, and a packet on the egress is cut short.
+       Table contents are kept. A host access that is waiting for the core
+       gets an ERROR response, and such a write may or may not have taken
+       effect. Host accesses to core addresses get ERROR while the core is in
+       reset. An interrupt event that has not reached ``IRQ_STATUS`` when the
+       reset asserts is lost. The core holds an event for up to 9
+       ``core_clk`` cycles, and the host port's synchronizer carries it for 2
+       ``hclk`` cycles more. A ``drop_seq`` event, for example, can be lost
+       when the reset asserts up to 8 ``core_clk`` and 2 ``hclk`` cycles
+       after the plain packet behind the dropped one has shown on the egress.
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - clears the host port registers. ``TS_RATE`` returns to 0 and is sent
@@ -693,4 +717,5 @@ leaves the count alone. The count crosses to ``core_clk`` in Gray code. The
 core accepts a sample that equals the last one or the last one plus one; any
 other sample marks the timestamp invalid until 4 samples in a row have been
 consistent. ``STATUS`` bit 0 shows validity, and ``IRQ_STATUS`` bit 1 is set
-when it falls.
+when it falls, except when a core reset clears it. While ``STATUS`` bit 0 is 0,
+``TS_NOW`` and the RTP timestamps of engine packets are free.

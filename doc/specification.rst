@@ -302,9 +302,9 @@ built, and the interface document's cycle 12 is missed in that case.
 
 A slot is withheld only while the debt is over one beat. The egress can then
 run at most one beat behind, so a plain packet leaves one cycle late at most,
-and only when the packet ahead of it grew. The unseen stall above adds one
-more beat, so a packet whose first beat transfers while ``out_ready`` is low
-can leave two cycles late. Withholding at any debt would keep
+and only when the debt is one beat at its slot. The unseen stall above adds
+one more beat, so a packet whose first beat transfers while ``out_ready`` is
+low can leave two cycles late. Withholding at any debt would keep
 the latency fixed, but it costs line rate for one band of lengths. Two cases
 show the arithmetic.
 
