@@ -222,11 +222,6 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py tools/tools.mk FORCE
 # hand-off views and their check against the block's own timing
 include flow/views.mk
 
-# release 1.1: the engine change as a functional ECO of the released layout, and its testbench
--include eco/eco.mk
--include eco/bench.mk
--include eco/signoff.mk
-
 # Targets of the specification that sign-off does not measure, on the routed layout by default
 # (TARGET_DB= another database, TARGET_OFFSETS= its offset table). Run them after route. A miss
 # fails unless signoff/pending lists its key: core_clk_skew, core_clk_insertion, clock_offsets,
@@ -324,8 +319,7 @@ targets:
 	if [ -n "$$failed" ]; then echo "targets: failed:$$failed"; exit 1; fi; \
 	echo "targets: every target met or pending, and every damaged case missed"
 
-# Everything from the RTL to GDS, then the whole sign-off and the project's own checks, for
-# release 1.0 and then for release 1.1, the ECO on its layout (eco/signoff.mk). Each
+# Everything from the RTL to GDS, then the whole sign-off and the project's own checks. Each
 # part runs even when an earlier one failed, and the target fails if any did. SIGNOFF_FLAGS=--record
 # has the sign-off write runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -336,8 +330,8 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(BUILD)/final.def SCAN_SIM=build/scan_sim/final || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory equiv check-route xcheck || failed="$$failed equiv-route-xcheck"; \
 	$(MAKE) --no-print-directory views views-check || failed="$$failed views"; \
+	$(MAKE) --no-print-directory engine-rates || failed="$$failed bench-runs"; \
 	$(MAKE) --no-print-directory bench-misses || failed="$$failed bench-misses"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed release-1.1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:

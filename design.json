@@ -82,7 +82,7 @@
       "+test=buffer",
       "+test=lookup",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=engine_sizes +sizes_units=1 +long_window",
       "+test=host_meet",
       "+test=reset_traffic",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"

@@ -12,8 +12,7 @@ the scheduler, so it was reviewed in the same way before its layout was
 signed off. That review found the plan's latency paragraph still claiming
 one late cycle at most, and its description of where the new path runs
 wrong. Both are corrected in the specification. The engine of release 1.1
-(specification, section Engine rate in release 1.1) was reviewed the same
-way, with the requirements, the specification and the change as input, by
+(specification, section Engine rate) was reviewed the same way, with the requirements, the specification and the change as input, by
 working small and mixed payloads, reconfiguration, dips of ``out_ready``,
 resets and full rings through it. DR-29 to DR-33 are its findings. DR-34 was
 not found by the review but by a probe run, a copy of the testbench's
@@ -353,8 +352,8 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
        held).
      - Windows of whole refill rounds by the least common multiple, and the
        packet that closes a window under dips is counted in
-       (specification, section Engine rate in release 1.1).
-     - ``make eco-engine-rates``, seeds 1 to 8
+       (specification, section Engine rate).
+     - ``make engine-rates``, seeds 1 to 8
    * - DR-33
      - minor
      - The specification still gave the scheduler's order without the new

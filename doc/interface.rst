@@ -218,7 +218,7 @@ holds with pauses as well.
 The scheduler keeps an *egress debt*: at each start of packet it adds the
 packet's beat count, plus one beat when the length in the metadata could grow
 by a beat with a control word inserted (a length whose remainder modulo 64 is
-0 or 61 to 63). From release 1.1 every cycle inside a packet in which
+0 or 61 to 63). Every cycle inside a packet in which
 ``in_valid`` is low adds one as well, because the rest of that packet leaves
 a cycle later. The debt
 loses one in every cycle in which the egress is not held by ``out_ready``,
@@ -236,19 +236,18 @@ opened by withholding slots, and an engine packet is sent whole, between two
 plain packets.
 
 At a slot the scheduler launches an engine's marker ahead of the host slot
-and of a first beat. From release 1.1 an engine may ask for a gap at every
+and of a first beat. An engine may ask for a gap at every
 slot, so a first beat that is waiting takes the slot after a marker, ahead
 of another marker, and the host slot goes ahead of markers. Plain packets
 therefore keep at least every other slot while an engine sends short
 packets, and an access to the mutable state never waits for an engine.
 
 An engine moves at most 8 payload bytes a cycle, and one engine packet leaves
-at most every two cycles. Release 1.1 reaches min(8, P/2) bytes a cycle at
+at most every two cycles. It reaches min(8, P/2) bytes a cycle at
 outgoing payloads of P bytes while the channel's ring drains. While the ring
 is refilled by 256-byte incoming payloads, each of which takes five beats of
 the ingress, it reaches min(8, 256 / (512/P + 5)): 3.71 bytes a cycle at
-8 bytes, 6.92 at 16 bytes and 8 from 32 bytes. Release 1.0 holds two packets
-per engine and reaches 8 bytes a cycle only from 128-byte outgoing payloads.
+8 bytes, 6.92 at 16 bytes and 8 from 32 bytes.
 
 Packet processing
 -----------------

@@ -253,7 +253,7 @@ Start-of-packet scheduler and egress debt
 A free-running slot bit toggles every cycle from reset, and a first beat is
 accepted only in a cycle that the scheduler in S0 grants. At a slot the
 scheduler launches one operation: an engine marker, a host slot or a packet,
-in that order of priority. From release 1.1 an engine may ask for a marker
+in that order of priority. An engine may ask for a marker
 at every slot, so a first beat that waits takes the slot after a marker,
 ahead of the next marker, and the host slot goes first of all, so that a
 host access never waits for an engine and its slot reads nothing from
@@ -274,7 +274,7 @@ following slots free for the engine packet. Without the extra beat, the
 engine packet used up the one beat of slack that the rule keeps for a
 packet that grows, and the next plain packet left at cycle 13.
 
-From release 1.1 a cycle inside a packet in which ``in_valid`` is low (a
+A cycle inside a packet in which ``in_valid`` is low (a
 hole) is charged one beat as well, because the packet's tail then leaves a cycle later than its
 charge assumed. Without that charge, a long packet with holes paid off its
 debt while it was still entering, markers took the slots inside it, and their
@@ -477,49 +477,29 @@ later packet is admitted. The exact steps are in the interface document,
 section Repacketizing.
 
 Once a channel holds an outgoing payload, the engine reads it 16 bytes per
-buffer access and moves 8 bytes a cycle into a staging area that holds the
+buffer access and moves 8 bytes a cycle into its fill area, which holds the
 largest outgoing packet (256 bytes of payload plus 20 bytes of label entry,
 control word and RTP header, five beats). It builds the label entry, a
 control word with the channel's own sequence number and the latest L and R,
 and the RTP header with the timestamp from the core copy of the counter.
-Every header value is taken from the channel when the fill ends, so a packet
-that waits for its gap after the channel is disabled and rewritten still
-leaves as its old settings built it.
+Every header value is taken from the channel when the fill's last read is
+granted, so a packet that waits for its gap after the channel is disabled and
+rewritten still leaves as its old settings built it.
 
-The rest of this section describes the engine of release 1.0. Release 1.1
-changes its staging, its read queue and the scheduler's order of priority
-(section Engine rate in release 1.1).
-
-The engine asks for its gap only when the packet in a staging area is
-complete, with every buffer read done. The scheduler then launches a marker
-at the next slot, charges its beats plus one to the egress debt, and the marker runs
-down the header path into the descriptor queue. When it reaches the FIFO
-exit, the egress takes the engine packet's beats back to back. Because reads
-wait behind row writes, a gap that was requested before the fill was assured
-could reach the exit with the packet unfinished, so the request waits for the
-last read. Each engine has two staging areas and fills one while a finished
-packet waits for its gap in the other. The gap takes about 11 cycles to
-come round and the packet then takes its beats to leave. The engine
-therefore keeps moving 8 bytes a cycle only while a fill takes at least that
-long. With smaller payloads it waits for a free staging area, and every
-one-beat packet needs a gap of its own.
+The engine asks for a gap once the last read of a packet is granted, since a
+gap asked for earlier could reach the FIFO exit with the packet unfinished
+while reads wait behind row writes. The scheduler then launches a marker at a
+slot, charges its beats plus one to the egress debt, and the marker runs down
+the header path into the descriptor queue. When it reaches the FIFO exit, the
+egress takes the engine packet's beats back to back. The staging, the packet
+ring and the read queue that keep the engine at its rate are described in
+section Engine rate.
 
 Reads wait while row writes hold the macros. The row writes of a 256-byte
 incoming payload hold all four for four cycles, and those of two payloads
 that arrive back to back hold them for four cycles, leave two free and hold
-them for four more. The walker queues up to four reads, so that it can go on
-at 8 bytes a cycle through either. The testbench measures 8.0 bytes a cycle
-at 256-byte outgoing payloads while a filled ring drains, and 8.0 at 128 and
-256 bytes while the ring is refilled by 256-byte incoming payloads, one at a
-time or in back-to-back pairs (run ``engine_rate``, over 400 engine packets).
-Three or more payloads back to back still cost the walker cycles, because
-each payload's six cycles leave room for two reads where the walker needs
-three. With the ring refilled it measures 7.43 at 104 bytes, 5.57 at 64
-bytes and 1.49 at 8 bytes. The design therefore meets the 8 bytes a cycle of
-the requirements from 128-byte outgoing payloads, as long as no more than two
-incoming payloads arrive back to back, and misses it below, far below at
-small payloads. This is an open item (run record Engine rate at small
-outgoing payloads).
+them for four more. The walker queues up to six reads, so that it can go on
+at 8 bytes a cycle through a run of back-to-back payloads.
 
 A row write uses up to four macros and an engine read uses one, and every
 payload byte is written once and read once. The buffer therefore carries at
@@ -527,16 +507,12 @@ most 32 bytes a cycle of repacketized payload, which four engines at 8 bytes
 a cycle reach. A fifth engine adds 8 channels but no bandwidth, and fewer
 engines give fewer channels and a lower share of that bound.
 
-Engine rate in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Engine rate
+~~~~~~~~~~~
 
-Release 1.0 keeps 8 bytes a cycle only from 128-byte outgoing payloads,
-because an engine holds at most two packets and every one-beat packet waits
-for a gap of its own. Release 1.1 changes the engine, and the scheduler's
-order of priority, so that the engine reaches the bound that the start slots
-set at every payload size. It is built as a functional ECO on the layout of
-release 1.0 (section Release 1.1 as an ECO), and nothing else in the RTL
-changes but the fixes that its design review found.
+An engine holds up to eight packets in flight in beat slots, and the
+scheduler gives a waiting first beat the slot after a marker, so that the
+engine reaches the bound that the start slots set at every payload size.
 
 The bound comes from the slots. A slot comes every two cycles, and every
 engine packet needs one for its marker. A one-beat engine packet is charged
@@ -617,21 +593,21 @@ a ring of 12 slots.
   common multiple of the outgoing payload and the bytes that one round
   sends (256 for each incoming payload of the round).
 
-The engine of release 1.1 differs from release 1.0 in these parts.
+The engine's parts are built as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 50 24
 
    * - part
-     - change
+     - design
      - reason
    * - staging areas
      - The fill area and the send area are each cut into four beat slots of
        64 bytes. A packet takes one slot up to 64 bytes of payload, two up to
        128 and all four above that, so up to eight short packets are in
-       flight. There are no new payload flops.
-     - one-beat packets no longer wait for a whole area
+       flight.
+     - a one-beat packet never waits for a whole area
    * - packet ring
      - Eight entries keep the packets in fill order, each with its slots, its
        beats and its header (label entry, control word and RTP header, taken
@@ -639,8 +615,8 @@ The engine of release 1.1 differs from release 1.0 in these parts.
        send area once they are free.
      - each packet keeps the values of its own fill end
    * - gap request
-     - The request is no longer held low for a cycle after each grant, and
-       up to nine markers of an engine may be outstanding.
+     - The request may stay high across grants, and up to nine markers of an
+       engine may be outstanding.
      - a marker can be asked for at every slot
    * - scheduler
      - A waiting first beat takes the slot after a marker, ahead of another
@@ -654,19 +630,17 @@ The engine of release 1.1 differs from release 1.0 in these parts.
        Those slots stay busy when that entry moves. The next channel is
        picked for both outcomes of a start, and the start selects one.
      - 13 units in 13 cycles at 104 bytes, 8.0 at 256 bytes; the kept slots
-       after the design review; the two picks because the start came 58 ps
-       late through the pick in the first ECO layout
+       after the design review; the two picks keep the pick out of the
+       start's path
    * - read queue
-     - Six entries instead of four. An op of a channel that is cleared while
-       it waits is marked and leaves at the head without a read, instead of
-       being taken out of the middle of the queue.
+     - Six entries. An op of a channel that is cleared while it waits is
+       marked and leaves at the head without a read.
      - each 256-byte payload of a back-to-back run leaves the queue one entry
        fuller, and four in a row need six; the marking keeps the clear out of
-       the queue's shift, which missed the clock by 50 ps in the first ECO
-       layout
+       the queue's shift, a path that would miss the clock
    * - header values
-     - Taken when the fill's last read is granted instead of when it lands,
-       and each op carries the filler byte from the walker.
+     - Taken when the fill's last read is granted, and each op carries the
+       filler byte from the walker.
      - a disabling write that also changes the settings must not reach a
        packet that leaves whole (design review)
 
@@ -681,13 +655,6 @@ runs down the header path, and at the FIFO exit the egress takes the
 packet's beats from the send slots, one a cycle. At 8-byte payloads in
 steady state a fill starts every two cycles, each in the slots that the
 packet two places ahead has just left.
-
-The change adds 1,559 synthesized cells (78,274 against 76,715), of which
-1,176 are registers, mostly the eight packet headers of 135 bits and the
-read queue, and 450.0 um2 of area, which is 0.51% of the frozen core. By
-ideal clocks its worst path is 83 ps longer than release 1.0's (-181.5
-against -98.6 ps), and the layout estimate meets the clock with 1.0 ps to
-spare.
 
 Host port and timestamp
 -----------------------
@@ -1356,59 +1323,6 @@ cells, and the design is off the planned size by about 6,000 cells with it.
 With two engines the count is about 92,000 and with three about 108,000.
 One engine limits repacketized TDM to 8 bytes a cycle and eight channels.
 The outline follows from the measured cell area (section Floorplan).
-
-Release 1.1 as an ECO
----------------------
-
-Release 1.1 is made on the routed database of release 1.0, so that the rest
-of the layout keeps its placement, its clock tree and its timing. The RTL,
-testbench and flow of release 1.0 stay as they are, and ``make route`` still
-rebuilds its database. The RTL and testbench changes are patches in
-``eco/``, and each ECO step is a make target that saves its database in
-``build/pws_eco``.
-
-#. ``eco-src`` copies ``rtl/`` and ``tb/`` and applies the patches, and
-   ``eco-synth`` synthesizes the patched copy with release 1.0's script.
-#. Register outputs, macro outputs and input ports keep their names between
-   the new netlist and the released layout. Every end (a register's input,
-   a clock gate's enable, a macro input or an output port) of the new
-   netlist is compared by value with the released layout's netlist, over
-   random values of those sources. The ends that differ, the registers that
-   are new and those that are gone make the patch.
-#. ``6_1_cones``: the new netlist's fan-in cones of those ends are copied
-   into the database under new names and joined to the existing sources by
-   name. New registers become scan flops, registers that are gone are
-   removed, and the gates left driving nothing are swept until none is left.
-#. ``6_2_place``: each new cell starts at the centroid of what it connects
-   to, and an incremental global placement spreads the new cells with every
-   old cell locked before they are legalized.
-#. ``6_3_tree``: new flops hang on the nearest leaf of their clock, behind
-   their clock gate, join the scan chain nearest them and take ``scan_en``
-   from the nearest leaf of its tree.
-#. ``6_4``: a first route, extraction, and repair of setup and hold in both
-   modes at SS, TT and FF on the extracted wires, as release 1.0's ECO stage
-   does.
-#. ``6_5``: incremental routing, then fill, extraction, the final report,
-   the netlist and the GDS as release 1.0 makes them.
-
-Because the comparison rests on random values, a register bus counts as
-changed when any of its bits does, and seven more sets of values check the
-patch. ``make eco-check`` compares the patched cones with the new netlist on
-fresh seeds, and the proof of the final netlist against the patched RTL
-(``make eco-equiv``) settles it.
-
-In run 22 the patch changed the inputs of 3,554 registers, added 3,606 and
-removed 2,430 (2,048 of them the send area's data, renamed into beat
-slots), copied 9,240 logic cells and swept 8,187. The routed layout has
-102,012 cells and 18,040 um2 of standard cells against release 1.0's 90,678
-and 16,829 um2. Of the added area, 272 um2 are 4,363 more hold buffers than
-release 1.0 has.
-
-The sign-off configuration of release 1.1 (``signoff/pws_eco.toml``)
-includes the same limits, names the patched copy as its design and holds the
-outline, the ports, the pins and their order to release 1.0's final
-database. Placement, the netlist and the clock tree change where the patch
-replaces the engine's logic, so they are not frozen.
 
 Targets
 -------

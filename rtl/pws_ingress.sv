@@ -1,6 +1,7 @@
 // Ingress register (S0) and start-of-packet scheduler.
 // A slot is every cycle whose closing edge is even. In the cycle before a slot the scheduler
-// gives the slot to an engine marker, the host slot or a first beat, in that order, and a first
+// gives the slot to the host slot, an engine marker or a first beat, in that order, except that a
+// waiting first beat goes ahead of a marker when the last slot taken went to a marker. A first
 // beat gets in_ready only when the FIFO has room and the egress debt is at most one beat at the
 // slot. The debt is charged in the cycle after a start, from the ingress register.
 // out_ready reaches the slot decision straight from the port, so that a stall at the edge that
@@ -97,6 +98,8 @@ module pws_ingress
   logic       charging;
   logic [8:0] addend;
   logic       addend_carry;
+  logic       hole;
+  logic       hole_last;
 
   assign length_high = s0_meta[META_LENGTH_LSB + 6 +: 8];
   assign insert_extra = (s0_meta[META_LENGTH_LSB +: 6] >= 6'd61);
@@ -105,9 +108,14 @@ module pws_ingress
   // 0 mod 64 gets its insert beat from the +1 already. A marker is charged one beat more
   // than its engine packet, because the slot after it may only open once the engine packet
   // is sure to be out. The one beat of slack in the slot rule is for packets that grow.
+  // A cycle inside a packet without a beat (in_valid low) is charged one beat, because the
+  // packet's tail, and any marker taken meanwhile, leaves that much later. It never meets a
+  // packet's own charge, which comes in the cycle after its first beat.
+  assign hole = ~expect_first & ~in_valid;
+
   always_comb begin
     charging = 1'b1;
-    addend_carry = 1'b0;
+    addend_carry = hole_last;
     if (s0_op == OP_PACKET) begin
       addend = {1'b0, length_high};
       addend_carry = insert_extra;
@@ -136,6 +144,7 @@ module pws_ingress
   logic       charge_large;
   logic [1:0] charge_low;
   logic       debt_high;
+  logic [3:0] backlog;
 
   always_comb begin
     if (s0_op == OP_PACKET) begin
@@ -153,32 +162,94 @@ module pws_ingress
 
   // egress_stall_now is the stall at the edge that loads in_ready, which the debt only counts
   // a cycle later. Without it, a packet that entered just after a dip of out_ready found a
-  // backlog of three beats and left at cycle 14.
-  assign debt_high = (debt[8:2] != 7'd0) | charge_large |
-                     ({2'd0, debt[1:0]} + {2'd0, charge_low} + {3'd0, egress_stall} + {3'd0, egress_stall_now} > 4'd3);
+  // backlog of three beats and left at cycle 14. It comes from out_ready across the die, so
+  // a marker's and a first beat's slot are decided for both of its values, and the stall selects
+  // between them last. Synthesis would otherwise fold it into the sum.
+  assign backlog = {2'd0, debt[1:0]} + {2'd0, charge_low} + {3'd0, egress_stall} + {3'd0, hole_last};
+  assign debt_high = (debt[8:2] != 7'd0) | charge_large | (backlog > 4'd3);
 
   // FIFO room for the beats that can still arrive, which are the one in the ingress register,
   // the one transferring now and the one that in_ready would admit next. The slot decision
   // assumes a transfer, which keeps in_valid out of it.
-  logic room;
   logic slot_room;
 
   assign slot_room = (fifo_free > {4'd0, s0_beat_valid} + 5'd1);
-  assign room = transfer ? slot_room : (fifo_free > {4'd0, s0_beat_valid});
 
   // slot decision, in the cycle before the slot
-  logic slot_open;
+  logic marker_last;
   logic marker_take;
   logic host_idle;
   logic host_take;
   logic packet_grant;
   logic first_next;
 
-  assign slot_open = slot_phase & ~core_reset & slot_room & ~debt_high;
-  assign marker_take = slot_open & gap_req;
-  assign host_take = slot_phase & ~core_reset & mu_host_req & host_idle & ~marker_take;
-  assign packet_grant = slot_open & ~gap_req & ~(mu_host_req & host_idle) & in_valid;
+  // An engine may ask for a gap at every slot, so a first beat that waits takes every other
+  // slot from it, as it did when an engine could ask only every fourth cycle. A host access goes
+  // first, so that it never waits for the engine, and its slot needs nothing from out_ready.
+  // A hole in this cycle is charged only in the next, so no marker is taken in it.
   assign first_next = transfer ? in_eop : expect_first;
+  logic slot_open_calm;
+  logic slot_open_stall;
+  logic host_block;
+  logic marker_want;
+  logic grant_want;
+  logic grant_first_want;
+  assign slot_open_calm = slot_phase & ~core_reset & slot_room & ~debt_high;
+  assign slot_open_stall = slot_open_calm & (backlog != 4'd3);
+  assign host_block = mu_host_req & host_idle;
+  assign host_take = slot_phase & ~core_reset & host_block;
+
+  // in_valid and in_eop come from the port, as late as out_ready, so the wishes are formed from
+  // registers for each of their values and the ports select among them last. With in_valid low
+  // the cycle is a hole unless a first beat is expected, and nothing yields to a beat. With it
+  // high, in_ready decides the transfer, and first_next is ready ? in_eop : expect_first.
+  logic first_eop;
+  logic first_mid;
+  assign first_eop = ready | expect_first;
+  assign first_mid = ~ready & expect_first;
+  (* keep *) logic want_idle;
+  (* keep *) logic want_eop;
+  (* keep *) logic want_mid;
+  (* keep *) logic grant_eop;
+  (* keep *) logic grant_mid;
+  (* keep *) logic grant_first_eop;
+  (* keep *) logic grant_first_mid;
+  assign want_idle = gap_req & expect_first & ~host_block;
+  assign want_eop = gap_req & ~(marker_last & first_eop) & ~host_block;
+  assign want_mid = gap_req & ~(marker_last & first_mid) & ~host_block;
+  assign grant_eop = (~gap_req | (marker_last & first_eop)) & ~host_block;
+  assign grant_mid = (~gap_req | (marker_last & first_mid)) & ~host_block;
+  assign grant_first_eop = grant_eop & first_eop;
+  assign grant_first_mid = grant_mid & first_mid;
+  assign marker_want = in_valid ? (in_eop ? want_eop : want_mid) : want_idle;
+  assign grant_want = in_valid & (in_eop ? grant_eop : grant_mid);
+  assign grant_first_want = in_valid & (in_eop ? grant_first_eop : grant_first_mid);
+
+  // The terms below are kept as nets, so that synthesis cannot fold the late stall back into the
+  // logic ahead of them. A marker and a first beat never share a slot, nor does either share one
+  // with a host access.
+  (* keep *) logic marker_calm;
+  (* keep *) logic marker_stall;
+  (* keep *) logic grant_calm;
+  (* keep *) logic grant_stall;
+  (* keep *) logic grant_first_calm;
+  (* keep *) logic grant_first_stall;
+  logic grant_first;
+  assign marker_calm = slot_open_calm & marker_want;
+  assign marker_stall = slot_open_stall & marker_want;
+  assign grant_calm = slot_open_calm & grant_want;
+  assign grant_stall = slot_open_stall & grant_want;
+  assign grant_first_calm = slot_open_calm & grant_first_want;
+  assign grant_first_stall = slot_open_stall & grant_first_want;
+  assign marker_take = egress_stall_now ? marker_stall : marker_calm;
+  assign packet_grant = egress_stall_now ? grant_stall : grant_calm;
+  assign grant_first = egress_stall_now ? grant_first_stall : grant_first_calm;
+
+  // FIFO room for in_ready after a beat that is not a first beat, for each value of in_valid.
+  (* keep *) logic room_beat;
+  (* keep *) logic room_idle;
+  assign room_beat = ready ? slot_room : (fifo_free > {4'd0, s0_beat_valid});
+  assign room_idle = fifo_free > {4'd0, s0_beat_valid};
 
   // in_ready comes straight from this register. The reset synchronizer clears it at once,
   // which refuses the port during a core reset without a gate behind the register.
@@ -188,19 +259,27 @@ module pws_ingress
     end else if (core_reset) begin
       ready <= 1'b0;
     end else begin
-      ready <= first_next ? packet_grant : room;
+      ready <= first_next ? packet_grant : (in_valid ? room_beat : room_idle);
     end
   end
 
   always_ff @(posedge core_clk_root) begin
     if (core_reset) begin
       expect_first <= 1'b1;
+      marker_last <= 1'b0;
       marker_slot <= 1'b0;
+      hole_last <= 1'b0;
       host_slot <= 1'b0;
       host_idle <= 1'b1;
     end else begin
       expect_first <= first_next;
+      hole_last <= hole;
       marker_slot <= marker_take;
+      if (marker_take) begin
+        marker_last <= 1'b1;
+      end else if (grant_first | host_take) begin
+        marker_last <= 1'b0;
+      end
       host_slot <= host_take;
       if (host_take) begin
         host_idle <= 1'b0;
@@ -210,8 +289,11 @@ module pws_ingress
     end
   end
 
+  // The size is taken at every slot that an engine asks for, so that its enable waits for no
+  // port. It is read only while the marker is in the ingress register, two cycles after the slot
+  // decision that took it, and the next slot decision loads it only at the end of that cycle.
   always_ff @(posedge core_clk_root) begin
-    if (marker_take) begin
+    if (slot_phase & gap_req) begin
       marker_beats <= gap_beats;
     end
   end

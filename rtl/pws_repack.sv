@@ -177,10 +177,12 @@ module pws_repack
   logic [5:0]                   clear_index;
   logic [ENGINES-1:0]           engine_clear;
 
+  logic [ENGINES-1:0]           request_valid;
+  logic [ENGINES-1:0][2:0]      request_beats;
+  logic [ENGINES-1:0]           request_next_valid;
+  logic [ENGINES-1:0][2:0]      request_next_beats;
+  logic [ENGINES-1:0]           marker_grant;
   logic [ENGINES-1:0]           packet_valid;
-  logic [ENGINES-1:0][2:0]      packet_beats;
-  logic [ENGINES-1:0]           waiting_valid;
-  logic [ENGINES-1:0][2:0]      waiting_beats;
   logic [ENGINES-1:0]           packet_first;
   logic [ENGINES-1:0]           packet_last;
   logic [ENGINES-1:0][6:0]      packet_last_bytes;
@@ -282,10 +284,12 @@ module pws_repack
     .release_valid(release_valid),
     .release_channel(release_channel),
     .ts_now(ts_now),
+    .request_valid(request_valid),
+    .request_beats(request_beats),
+    .request_next_valid(request_next_valid),
+    .request_next_beats(request_next_beats),
+    .marker_grant(marker_grant),
     .packet_valid(packet_valid),
-    .packet_beats(packet_beats),
-    .waiting_valid(waiting_valid),
-    .waiting_beats(waiting_beats),
     .packet_first(packet_first),
     .packet_last(packet_last),
     .packet_last_bytes(packet_last_bytes),
@@ -338,29 +342,30 @@ module pws_repack
       eng_cfg_rdata <= read_hold;
   end
 
-  // Gap requests, one engine at a time until the scheduler takes it. An engine has up
-  // to two finished packets (send area, then fill area), and either may hold a marker.
-  logic                      gap_hold;
+  // Gap requests, one engine at a time until the scheduler takes it. Each engine offers the
+  // oldest of its finished packets without a marker, and the one behind it.
+  logic                      gap_taken;
   logic [2:0]                gap_engine;
   logic [2:0]                gap_turn;
-  logic [ENGINES-1:0][1:0]   marked;
   logic [ENGINES-1:0]        gap_wanted;
   logic [ENGINES-1:0][2:0]   gap_wanted_beats;
   logic                      gap_pick_valid;
   logic [2:0]                gap_pick;
-
   logic [2:0]                gap_pick_beats;
+
+  assign gap_taken = gap_req && gap_ack;
 
   // lowest engine at or above the turn, else the lowest below it
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      if (marked[e] == 2'd0) begin
-        gap_wanted[e] = packet_valid[e] || waiting_valid[e];
-        gap_wanted_beats[e] = packet_valid[e] ? packet_beats[e] : waiting_beats[e];
+      if (gap_taken && gap_engine == 3'(e)) begin
+        gap_wanted[e] = request_next_valid[e];
+        gap_wanted_beats[e] = request_next_beats[e];
       end else begin
-        gap_wanted[e] = (marked[e] == 2'd1) && packet_valid[e] && waiting_valid[e];
-        gap_wanted_beats[e] = waiting_beats[e];
+        gap_wanted[e] = request_valid[e];
+        gap_wanted_beats[e] = request_beats[e];
       end
+      marker_grant[e] = gap_taken && gap_engine == 3'(e);
     end
     gap_pick_valid = gap_wanted != '0;
     gap_pick = '0;
@@ -379,37 +384,32 @@ module pws_repack
     end
   end
 
-  // Markers in the order the scheduler took them: two finished packets per engine, and
+  // Markers in the order the scheduler took them: eight finished packets per engine, and
   // one more whose last beat waits in the output register.
-  localparam int MARKERS = 2 * ENGINES + 1;
+  localparam int MARKERS = 9 * ENGINES;
+  localparam int MARKER_BITS = $clog2(MARKERS + 1);
 
-  logic [MARKERS-1:0][2:0] marker_engine;
-  logic [3:0]              marker_count;
-  logic [2:0]              head;
-  logic                    marker_push;
-  logic                    marker_pop;
+  logic [MARKERS-1:0][2:0]  marker_engine;
+  logic [MARKER_BITS-1:0]   marker_count;
+  logic [2:0]               head;
+  logic                     marker_push;
+  logic                     marker_pop;
 
   assign head = marker_engine[0];
-  assign marker_push = gap_req && gap_ack;
+  assign marker_push = gap_taken;
 
-  // gap_req stays low for a cycle after each gap_ack, so a scheduler that looks at a
-  // registered copy of it never takes the same packet twice
+  // The scheduler takes a marker only in a slot and acknowledges it in the cycle after,
+  // which is never a slot. The next request is registered at that edge, so gap_req may
+  // stay high from one slot to the next without the same packet being taken twice.
   always_ff @(posedge clk_buffer) begin
     if (core_reset) begin
       gap_req <= 1'b0;
-      gap_hold <= 1'b0;
       gap_turn <= '0;
       gap_engine <= '0;
       gap_beats <= '0;
-    end else if (gap_req) begin
-      if (gap_ack) begin
-        gap_req <= 1'b0;
-        gap_hold <= 1'b1;
-      end
-    end else begin
-      gap_hold <= 1'b0;
-      if (!gap_hold && gap_pick_valid) begin
-        gap_req <= 1'b1;
+    end else if (!gap_req || gap_ack) begin
+      gap_req <= gap_pick_valid;
+      if (gap_pick_valid) begin
         gap_turn <= (int'(gap_pick) == ENGINES - 1) ? 3'd0 : gap_pick + 3'd1;
         gap_engine <= gap_pick;
         gap_beats <= gap_pick_beats;
@@ -437,17 +437,9 @@ module pws_repack
   always_ff @(posedge clk_buffer) begin
     if (core_reset) begin
       marker_count <= '0;
-      for (int e = 0; e < ENGINES; e++)
-        marked[e] <= 2'd0;
       out_loaded <= 1'b0;
     end else begin
-      marker_count <= marker_count + 4'(marker_push) - 4'(marker_pop);
-      for (int e = 0; e < ENGINES; e++) begin
-        if (marker_push && gap_engine == 3'(e) && !(packet_shift[e] && packet_last[e]))
-          marked[e] <= marked[e] + 2'd1;
-        else if (!(marker_push && gap_engine == 3'(e)) && packet_shift[e] && packet_last[e])
-          marked[e] <= marked[e] - 2'd1;
-      end
+      marker_count <= marker_count + MARKER_BITS'(marker_push) - MARKER_BITS'(marker_pop);
       if (load)
         out_loaded <= 1'b1;
       else if (take)
@@ -461,7 +453,7 @@ module pws_repack
 
   always_ff @(posedge clk_buffer) begin
     for (int i = 0; i < MARKERS; i++) begin
-      if (marker_push && (4'(i) == marker_count - 4'(marker_pop)))
+      if (marker_push && (MARKER_BITS'(i) == marker_count - MARKER_BITS'(marker_pop)))
         marker_engine[i] <= gap_engine;
       else if (marker_pop)
         marker_engine[i] <= marker_shifted[i + 1];
@@ -534,6 +526,6 @@ module pws_repack
 
   assign busy_buffer = buffer_busy || (busy_engine != '0) || repack_ahead || (repack_waiting != '0) ||
                        eng_cfg_req || config_pending || config_reading || config_returning || eng_cfg_done ||
-                       gap_req || gap_hold || (marker_count != '0) || out_loaded;
+                       gap_req || (marker_count != '0) || out_loaded;
 
 endmodule

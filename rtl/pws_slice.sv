@@ -49,8 +49,11 @@ module pws_slice
 );
 
   // The descriptor queue holds at most one descriptor per first beat in the
-  // FIFO (16 rows and the exit register) and one marker per finished engine
-  // packet (two staging areas per engine), less the head register.
+  // FIFO (16 rows and the exit register) and the engines' markers, less the
+  // head register. An engine may have nine markers outstanding, but a marker
+  // takes a slot like a first beat, and the egress debt withholds slots while
+  // the egress runs behind. That this keeps the markers here within two per
+  // engine is argued, not proved.
   localparam int DESC_DEPTH = 16 + 2 * REPACK_ENGINES;
 
   // clocks and resets

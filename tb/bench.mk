@@ -12,7 +12,7 @@ BENCH_TB ?= $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])' 2>/dev/null ||
 BENCH_PERIOD ?= $(shell $(BENCH_JSON) 'd["clocks"][0]["period_ns"]' 2>/dev/null || echo 0.7407)
 BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv
 
-.PHONY: bench bench-build bench-misses xcheck xcheck-noreset
+.PHONY: bench bench-build bench-misses engine-rates xcheck xcheck-noreset
 
 bench-build: $(BENCH_OBJ)/pws_tb
 
@@ -46,26 +46,42 @@ bench: $(BENCH_OBJ)/pws_tb
 	printf "all runs: %.1f s\n" $$(echo "$$end - $$start" | bc); \
 	test $$failed -eq 0
 
+# $(call bench_list,LIST,LOGS): each run of a comma-separated list, a verdict and figures a line;
+# fails while any run fails
+define bench_list
+	@mkdir -p $(2)
+	@failed=0; \
+	for args in $$(echo "$(1)" | tr ' ,' '~ '); do \
+	  args=$$(echo "$$args" | tr '~' ' ' | sed 's/^ *//'); \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  $(BENCH_OBJ)/pws_tb $$args +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1 < /dev/null; \
+	  last=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { exit } { line = $$0 } END { print line }' $(2)/$$name.log); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "BENCH ERROR" -e "%Error" -e "Assertion failed" $(2)/$$name.log; then \
+	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf "%-48s %s  %s\n" "$$name" $$verdict "$$(grep -h -e '^FIGURE' -e 'BENCH ERROR' $(2)/$$name.log | tr '\n' ' ' | cut -c1-400)"; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "$(2): $$failed runs failed"; exit 1; fi
+endef
+
+# Engine rate at every outgoing payload size from 8 to 256 bytes: the ring draining, refilled by
+# one to four incoming payloads at a time, and refilled under one-cycle dips of out_ready, each
+# against its bound in the specification (section Engine rate).
+ENGINE_RATES = $(foreach units,1 2 4 8 13 16 32,+test=engine_sizes +sizes_units=$(units) +long_window,)
+engine-rates: $(BENCH_OBJ)/pws_tb
+	$(call bench_list,$(ENGINE_RATES),$(BENCH_BUILD)/rates)
+
 # Runs that fail, kept as open items. Sign-off's bench (design.json) takes at most twelve runs,
 # and one failing run there stops its coverage and mutant checks, so these run here instead:
-# the engine rate at 8-byte outgoing payloads, and two runs in which a plain packet whose first
-# beat transfers at an edge where out_ready is low leaves at 13 cycles (random traffic with
-# spells of backpressure of 1 to 4 cycles, and line-rate traffic with one-cycle dips). The
-# target prints each verdict and fails while any run fails.
-BENCH_MISSES = +test=engine_small,+test=random +seed=73 +spell_max=4,+test=line_rate +seed=1 +dip_percent=20 +spell_max=1
+# 8 bytes a cycle at 8-byte outgoing payloads, min(8, P/2) at 8 and 16-byte payloads while the
+# ring is refilled, and two runs in which a plain packet whose first beat transfers at an edge
+# where out_ready is low leaves at 13 cycles (random traffic with spells of backpressure of 1 to
+# 4 cycles, and line-rate traffic with one-cycle dips). The target fails while any run fails.
+BENCH_MISSES = +test=engine_small,+test=engine_sizes_small +sizes_units=1 +long_window,\
+	+test=engine_sizes_small +sizes_units=2 +long_window,+test=random +seed=73 +spell_max=4,\
+	+test=line_rate +seed=1 +dip_percent=20 +spell_max=1
 bench-misses: $(BENCH_OBJ)/pws_tb
-	@mkdir -p $(BENCH_LOGS)
-	@failed=0; \
-	for args in $$(echo "$(BENCH_MISSES)" | tr ' ,' '~ '); do \
-	  args=$$(echo "$$args" | tr '~' ' '); \
-	  name=miss_$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-	  $(BENCH_OBJ)/pws_tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_LOGS)/$$name.log 2>&1 < /dev/null; \
-	  if grep -q "BENCH PASS" $(BENCH_LOGS)/$$name.log && ! grep -q -e "BENCH FAIL" -e "BENCH ERROR" -e "%Error" $(BENCH_LOGS)/$$name.log; then \
-	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  printf "%-40s %s  %s\n" "$$args" $$verdict "$$(grep -h -e '^FIGURE' -e 'BENCH ERROR' $(BENCH_LOGS)/$$name.log | head -3 | tr '\n' ' ')"; \
-	done; \
-	if [ $$failed -gt 0 ]; then echo "bench-misses: $$failed listed runs still fail"; exit 1; fi; \
-	echo "bench-misses: every listed run passes, so the list can go"
+	$(call bench_list,$(BENCH_MISSES),$(BENCH_BUILD)/misses)
+	@echo "bench-misses: every listed run passes, so the list can go"
 
 # four-state check that no control output is unknown after reset; the simulator comes from tools/
 XCHECK_FILES = $(BENCH_MODELS) $(BENCH_RTL) tb/pws_xcheck_tb.sv
@@ -86,3 +102,5 @@ xcheck-noreset:
 	    && grep -q "XCHECK PASS" $(BENCH_BUILD)/xcheck/noreset.log; then \
 	  echo "xcheck-noreset: the check passed with resets that never arrive"; exit 1; \
 	else echo "xcheck-noreset: unknown outputs seen, as they must be"; fi
+
+CI_TARGETS += engine-rates xcheck

@@ -116,6 +116,7 @@ package pws_reference_pkg;
     longint cycle_in;
     longint cycle_out;
     bit latency_checked;
+    bit rtp;
 
     function int length();
       return data.size();
@@ -920,6 +921,7 @@ package pws_reference_pkg;
           end
         end
         packet.meta = {24'b0, ch.next_hop, 14'(packet.data.size()), 10'b0};
+        packet.rtp = ch.rtp_out;
         ch.tx_next = seq_successor(ch.tx_next, ch.seq_full);
         ch.built.push_back(packet);
         counters[ENGINE_PACKETS]++;
