@@ -12,11 +12,13 @@ the scheduler, so it was reviewed in the same way before its layout was
 signed off. That review found the plan's latency paragraph still claiming
 one late cycle at most, and its description of where the new path runs
 wrong. Both are corrected in the specification. The engine of release 1.1
-(specification, section Engine rate) was reviewed the same way, with the requirements, the specification and the change as input, by
-working small and mixed payloads, reconfiguration, dips of ``out_ready``,
-resets and full rings through it. DR-29 to DR-33 are its findings. DR-34 was
-not found by the review but by a probe run, a copy of the testbench's
-``random`` run with 8-byte outgoing payloads, at seed 48. The fix column gives
+(specification, section Engine rate) was reviewed the same way, with the
+requirements, the specification and the change as input, by working small
+and mixed payloads, reconfiguration, dips of ``out_ready``, resets and full
+rings through it. DR-29 to DR-33 are its findings. DR-34 was not found by the
+review but by a probe run, a copy of the testbench's ``random`` run with
+8-byte outgoing payloads, at seed 48. DR-35 and DR-36 were found against the
+interface document after release 1.1. The fix column gives
 the design as it now stands in the specification, so a later finding can
 change the fix of an earlier one.
 
@@ -379,3 +381,22 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
      - ``engine_sizes`` at 8 bytes, step with 700 and 1,500-byte packets
        with a hole after every beat and plain packets behind (design
        bench), which left at up to cycle 21 without the fix
+   * - DR-35
+     - moderate
+     - An engine channel in the RFC 4385 space with a stored ``tx_next`` of
+       0, as every channel has after a core reset, sent its first packets
+       with sequence numbers 0, 1, 2 and 3 and left ``tx_next`` at 4. The
+       segment path read a stored 0 as 1, the engine did not.
+     - The engine reads a stored 0 as 1 in the RFC 4385 space, both for the
+       number it sends and for the advance, so the channel sends 1, 2, 3, 4
+       and holds 5.
+     - ``seq_zero`` (``make bench-more``), and ``random`` seed 1
+   * - DR-36
+     - moderate
+     - A plain packet of 16380 to 16383 bytes on an insert segment left with
+       16384 to 16387 bytes and a length field of 0 to 3, because the 14-bit
+       length wrapped in S10.
+     - Such a packet is dropped as ``drop_malformed`` in S7, where the mode
+       is known, from a flag of the length registered in S6 (interface
+       document, section Drops).
+     - ``insert_length`` (``make bench-more``)

@@ -351,8 +351,9 @@ applies:
    * - counter
      - reason
    * - ``drop_malformed``
-     - ``label_offset`` odd or over 44, or the packet is shorter than its
-       label entry, control word and RTP header
+     - ``label_offset`` odd or over 44, the packet is shorter than its
+       label entry, control word and RTP header, or a control-word insert
+       would take its length over 16383 bytes (16380 bytes and more)
    * - ``drop_ttl``
      - TTL 0 or 1
    * - ``drop_miss``

@@ -322,6 +322,7 @@ module pws_context
   logic [5:0]  s7_label_offset;
   logic [3:0]  s7_label_space;
   logic [13:0] s7_length;
+  logic        s7_length_full;
   logic [23:0] s7_tag;
   logic [13:0] s7_room;
 
@@ -365,6 +366,7 @@ module pws_context
     s7_label_offset <= s6_label_offset;
     s7_label_space <= s6_label_space;
     s7_length <= s6_length;
+    s7_length_full <= &s6_length[13:2];
     s7_tag <= s6_tag;
     s7_room <= s6_room;
   end
@@ -401,8 +403,10 @@ module pws_context
   logic  accept;
 
   assign context_valid = s7_static_read & s7_static_low.valid;
+  // An insert on 16380 bytes or more would leave a length that the 14-bit field cannot hold.
   assign malformed = s7_malformed |
-                     (context_valid & incoming_cw & (s7_short_cw | (s7_static_high.rtp & s7_short_rtp)));
+                     (context_valid & incoming_cw & (s7_short_cw | (s7_static_high.rtp & s7_short_rtp))) |
+                     (context_valid & (s7_static_high.cw_mode == CW_INSERT) & s7_length_full);
   assign miss = ~context_valid;
   assign parity_bad = s7_label_parity_error |
                       (entry_parity(s7_static_low[36:0]) != s7_static_low.parity) |

@@ -94,6 +94,13 @@ module pws_repack_engine
   logic [7:0][31:0] ch_ssrc;
   logic [7:0][15:0] ch_tx_next;
 
+  // In the RFC 4385 space a stored 0 is sent as 1, so that 0 never goes out as a number.
+  logic [7:0][15:0] ch_tx_sent;
+
+  for (genvar c = 0; c < 8; c++) begin : g_tx_sent
+    assign ch_tx_sent[c] = {ch_tx_next[c][15:1], ch_tx_next[c][0] | ((ch_tx_next[c] == 16'd0) & ~ch_seq_full[c])};
+  end
+
   // ring read side of each channel
   logic [7:0][15:0] ch_filler_slots;
   logic [7:0][3:0]  ch_read_slot;
@@ -527,7 +534,7 @@ module pws_repack_engine
 
   assign fill_header = '{
     length: (ch_rtp[assure_channel] ? 9'd20 : 9'd8) + {ch_out_units[assure_channel], 3'b000},
-    seq: ch_tx_next[assure_channel],
+    seq: ch_tx_sent[assure_channel],
     time_stamp: ts_now,
     l: ch_last_l[assure_channel],
     r: ch_last_r[assure_channel],
@@ -816,7 +823,7 @@ module pws_repack_engine
         end
 
         if (assure && assure_channel == 3'(c))
-          ch_tx_next[c] <= seq_next(ch_tx_next[c], ch_seq_full[c]);
+          ch_tx_next[c] <= seq_next(ch_tx_sent[c], ch_seq_full[c]);
 
         if (config_write && config_channel_select[c]) begin
           if (config_register_select[0]) begin

@@ -12,7 +12,7 @@ BENCH_TB ?= $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])' 2>/dev/null ||
 BENCH_PERIOD ?= $(shell $(BENCH_JSON) 'd["clocks"][0]["period_ns"]' 2>/dev/null || echo 0.7407)
 BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv
 
-.PHONY: bench bench-build bench-misses engine-rates xcheck xcheck-noreset
+.PHONY: bench bench-build bench-misses bench-more engine-rates xcheck xcheck-noreset
 
 bench-build: $(BENCH_OBJ)/pws_tb
 
@@ -70,6 +70,12 @@ ENGINE_RATES = $(foreach units,1 2 4 8 13 16 32,+test=engine_sizes +sizes_units=
 engine-rates: $(BENCH_OBJ)/pws_tb
 	$(call bench_list,$(ENGINE_RATES),$(BENCH_BUILD)/rates)
 
+# Runs beside sign-off's twelve: engine numbers in the RFC 4385 space from a stored tx_next of 0
+# and across the wrap, and control-word inserts at the top of the length range
+BENCH_MORE = +test=seq_zero,+test=insert_length
+bench-more: $(BENCH_OBJ)/pws_tb
+	$(call bench_list,$(BENCH_MORE),$(BENCH_BUILD)/more)
+
 # Runs that fail, kept as open items. Sign-off's bench (design.json) takes at most twelve runs,
 # and one failing run there stops its coverage and mutant checks, so these run here instead:
 # 8 bytes a cycle at 8-byte outgoing payloads, min(8, P/2) at 8 and 16-byte payloads while the
@@ -103,4 +109,4 @@ xcheck-noreset:
 	  echo "xcheck-noreset: the check passed with resets that never arrive"; exit 1; \
 	else echo "xcheck-noreset: unknown outputs seen, as they must be"; fi
 
-CI_TARGETS += engine-rates xcheck
+CI_TARGETS += engine-rates bench-more xcheck

@@ -672,7 +672,9 @@ package pws_reference_pkg;
       repack = hi[6];
       cw_in = context_valid && (cw_mode == 2 || cw_mode == 3);
       header = offset + 4 + (cw_in ? 4 : 0) + ((cw_in && rtp) ? 12 : 0);
-      if (context_valid && length < header) begin
+
+      // An insert that would take the outgoing length past the 14-bit field is malformed as well.
+      if (context_valid && (length < header || (cw_mode == 1 && length + 4 > 16383))) begin
         result.outcome = OUTCOME_MALFORMED;
         return result;
       end
@@ -885,9 +887,14 @@ package pws_reference_pkg;
     function void build(int engine, int channel);
       pws_channel ch;
       pws_packet packet;
+      logic [15:0] seq;
       int take;
       ch = channels[engine][channel];
       while (ch.stream.size() >= ch.out_payload() && ch.out_payload() > 0) begin
+        // a stored 0 counts as 1 in the RFC 4385 space, for the number sent and for its successor
+        seq = ch.tx_next;
+        if (!ch.seq_full && seq == 0)
+          seq = 1;
         packet = new();
         packet.tag = 0;
         packet.data.push_back(ch.out_label[19:12]);
@@ -896,13 +903,13 @@ package pws_reference_pkg;
         packet.data.push_back(8'hff);
         packet.data.push_back({4'b0, ch.l_bit, ch.r_bit, 2'b0});
         packet.data.push_back(0);
-        packet.data.push_back(ch.tx_next[15:8]);
-        packet.data.push_back(ch.tx_next[7:0]);
+        packet.data.push_back(seq[15:8]);
+        packet.data.push_back(seq[7:0]);
         if (ch.rtp_out) begin
           packet.data.push_back(8'h80);
           packet.data.push_back({1'b0, ch.pt});
-          packet.data.push_back(ch.tx_next[15:8]);
-          packet.data.push_back(ch.tx_next[7:0]);
+          packet.data.push_back(seq[15:8]);
+          packet.data.push_back(seq[7:0]);
           repeat (4) packet.data.push_back(0);
           for (int i = 3; i >= 0; i--)
             packet.data.push_back(ch.ssrc[8 * i +: 8]);
@@ -922,7 +929,7 @@ package pws_reference_pkg;
         end
         packet.meta = {24'b0, ch.next_hop, 14'(packet.data.size()), 10'b0};
         packet.rtp = ch.rtp_out;
-        ch.tx_next = seq_successor(ch.tx_next, ch.seq_full);
+        ch.tx_next = seq_successor(seq, ch.seq_full);
         ch.built.push_back(packet);
         counters[ENGINE_PACKETS]++;
       end

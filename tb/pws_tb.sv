@@ -327,6 +327,8 @@ module pws_tb;
   longint last_egress_cycle;
   int last_plain_tag;
   bit trace;
+  bit egress_keep;
+  pws_packet egress_kept[$];
 
   initial begin : egress_monitor
     out_ready = 1;
@@ -348,6 +350,7 @@ module pws_tb;
     in_engine_packet = 0;
     last_egress_cycle = 0;
     last_plain_tag = 0;
+    egress_keep = 0;
     trace = $test$plusargs("trace");
     show_cycle = 0;
     sop_seen = 0;
@@ -471,6 +474,8 @@ module pws_tb;
       if (receiving.data.size() != int'(receiving.meta[23:10]))
         fail($sformatf("egress packet tag %0d has %0d bytes, its metadata says %0d",
                        receiving.tag, receiving.data.size(), receiving.meta[23:10]));
+      if (egress_keep)
+        egress_kept.push_back(receiving);
       if (receiving.tag != 0)
         observe_plain(receiving);
       else
@@ -3749,6 +3754,214 @@ module pws_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // engine numbers in the RFC 4385 space from a stored tx_next of 0
+
+  // Channel c of engine 0, 64-byte payloads in and out, three slots. CH_SEQ is left alone,
+  // so after a core reset the channel starts from the stored 0.
+  task automatic seq_channel(int channel, bit seq_full, logic [19:0] label);
+    logic [19:0] base;
+    base = ADDR_CHANNELS + 20'(32 * channel);
+    stimulus.channel_of_label[int'(label)] = channel;
+    host_write(base + 'h0C, {3'b0, 5'd3, 8'd0, 2'b0, 6'd8, 8'd8});
+    host_write(base + 'h04, {12'b0, label});
+    host_write(base + 'h08, {16'b0, 16'($urandom())});
+    host_write(base, {29'b0, seq_full, 2'b01});
+  endtask
+
+  // disabled, CH_SEQ written, enabled again
+  task automatic seq_restart(int channel, bit seq_full, logic [15:0] tx_next);
+    logic [19:0] base;
+    base = ADDR_CHANNELS + 20'(32 * channel);
+    host_write(base, {29'b0, seq_full, 2'b00});
+    host_write(base + 'h14, {16'b0, tx_next});
+    host_write(base, {29'b0, seq_full, 2'b01});
+  endtask
+
+  // Four incoming payloads 100 cycles apart give four engine packets, whose numbers and the
+  // tx_next left behind are held to the expected ones.
+  task automatic seq_four(int id, int channel, logic [15:0] expected[4], logic [15:0] tx_after,
+                          output int first, output logic [15:0] tx_seen);
+    logic [31:0] value;
+    logic [15:0] number;
+    string numbers;
+    int count;
+    egress_kept.delete();
+    egress_keep = 1;
+    for (int k = 0; k < 4; k++)
+      send(stimulus.tdm_packet(id), 100);
+    drain();
+    egress_keep = 0;
+
+    numbers = "";
+    count = 0;
+    first = -1;
+    foreach (egress_kept[i]) begin
+      if (egress_kept[i].tag != 0 || egress_kept[i].data.size() < 8)
+        continue;
+      number = {egress_kept[i].data[6], egress_kept[i].data[7]};
+      numbers = {numbers, $sformatf(" %0d", number)};
+      if (count == 0)
+        first = int'(number);
+      if (count < 4 && number != expected[count])
+        fail($sformatf("engine packet %0d of channel %0d carries seq %0d, expected %0d", count, channel, number, expected[count]));
+      count++;
+    end
+    if (count != 4)
+      fail($sformatf("four incoming payloads gave %0d engine packets, expected 4", count));
+    $display("engine numbers:%s", numbers);
+
+    host_read_masked(ADDR_CHANNELS + 20'(32 * channel + 'h14), value, 32'h0000ffff);
+    tx_seen = value[15:0];
+    $display("CH_SEQ tx_next %0d", tx_seen);
+    if (tx_seen != tx_after)
+      fail($sformatf("CH_SEQ of channel %0d reads tx_next %0d after four engine packets, expected %0d", channel, tx_seen, tx_after));
+  endtask
+
+  task automatic test_seq_zero();
+    int channel;
+    int first;
+    logic [31:0] value;
+    logic [15:0] tx_seen;
+    logic [19:0] label;
+    channel = 3;
+    label = 20'($urandom());
+    start_run();
+    add_segment(10, 30, 2'd2, 1, 1, 1, 0, 1, 0, channel);
+
+    step("RFC 4385 channel from the CH_SEQ of the power-up reset");
+    host_read_masked(ADDR_CHANNELS + 20'(32 * channel + 'h14), value, 32'h0);
+    if (value[15:0] != 0)
+      fail($sformatf("CH_SEQ reads tx_next %0d after the reset, expected 0", value[15:0]));
+    seq_channel(channel, 0, label);
+    seq_four(10, channel, '{16'd1, 16'd2, 16'd3, 16'd4}, 16'd5, first, tx_seen);
+    print_figure("seq_zero_first_number", real'(first));
+    print_figure("seq_zero_tx_next_after", real'(tx_seen));
+
+    step("RFC 4385 channel from tx_next 65534");
+    seq_restart(channel, 0, 16'd65534);
+    seq_four(10, channel, '{16'd65534, 16'd65535, 16'd1, 16'd2}, 16'd3, first, tx_seen);
+
+    // 0 is an ordinary number in the full space, so the stored 0 is sent as it is
+    step("full-space channel from tx_next 0");
+    seq_restart(channel, 1, 16'd0);
+    seq_four(10, channel, '{16'd0, 16'd1, 16'd2, 16'd3}, 16'd4, first, tx_seen);
+
+    step("RFC 4385 channel again after a core reset");
+    core_reset(20);
+    after_core_reset();
+    host_read_masked(ADDR_CHANNELS + 20'(32 * channel + 'h14), value, 32'h0);
+    if (value[15:0] != 0)
+      fail($sformatf("CH_SEQ reads tx_next %0d after a core reset, expected 0", value[15:0]));
+    seq_channel(channel, 0, label);
+    seq_four(10, channel, '{16'd1, 16'd2, 16'd3, 16'd4}, 16'd5, first, tx_seen);
+    host_check(ADDR_CHANNELS + 20'(32 * channel + 'h18));
+  endtask
+
+  // ------------------------------------------------------------------
+  // control-word insert at the top of the length range
+
+  // one packet of an insert segment, returned as it left or null
+  task automatic insert_one(int length, int offset, logic [7:0] ttl, output pws_packet seen);
+    pws_packet packet;
+    packet = stimulus.segment_packet(20, length, offset, ttl);
+    egress_kept.delete();
+    egress_keep = 1;
+    send(packet, 0);
+    drain();
+    egress_keep = 0;
+    seen = null;
+    foreach (egress_kept[i])
+      if (egress_kept[i].tag == packet.tag)
+        seen = egress_kept[i];
+  endtask
+
+  // an accepted insert leaves 4 bytes longer, with the next number of the segment
+  function automatic void insert_expect(int length, int offset, logic [15:0] number, pws_packet seen);
+    logic [15:0] carried;
+    if (seen == null) begin
+      fail($sformatf("insert on %0d bytes never left the egress", length));
+      return;
+    end
+    $display("insert on %0d bytes left with %0d bytes, length field %0d", length, seen.data.size(), seen.meta[23:10]);
+    if (int'(seen.meta[23:10]) != length + 4 || seen.data.size() != length + 4)
+      fail($sformatf("insert on %0d bytes left with %0d bytes and length field %0d, expected %0d",
+                     length, seen.data.size(), seen.meta[23:10], length + 4));
+    if (seen.data.size() >= offset + 8) begin
+      carried = {seen.data[offset + 6], seen.data[offset + 7]};
+      if (carried != number)
+        fail($sformatf("insert on %0d bytes carries seq %0d, expected %0d", length, carried, number));
+    end
+  endfunction
+
+  // an insert past 16383 bytes out is counted once as drop_malformed and raises no interrupt
+  task automatic insert_dropped(int length, logic [7:0] ttl, inout int left);
+    logic [31:0] counts_before[COUNTERS];
+    logic [31:0] counts_after[COUNTERS];
+    logic [31:0] status;
+    pws_packet seen;
+    string what;
+    what = ttl == 0 ? $sformatf("insert on %0d bytes", length) : $sformatf("insert on %0d bytes with TTL %0d", length, ttl);
+    read_counters(counts_before);
+    insert_one(length, 0, ttl, seen);
+    read_counters(counts_after);
+    if (seen != null) begin
+      left++;
+      fail($sformatf("%s left the egress with %0d bytes and length field %0d, expected a drop",
+                     what, seen.data.size(), seen.meta[23:10]));
+    end
+    for (int i = 0; i < COUNTERS; i++)
+      if (counts_after[i] - counts_before[i] != ((i == RX_PACKETS || i == DROP_MALFORMED) ? 1 : 0))
+        fail($sformatf("%s moved %s by %0d", what, counter_names[i], counts_after[i] - counts_before[i]));
+    host_read_masked(ADDR_IRQ_STATUS, status, 32'h0000000d);
+    if ((status & 32'hd) != 0)
+      fail($sformatf("IRQ_STATUS reads %h after %s", status[3:0], what));
+  endtask
+
+  task automatic test_insert_length();
+    pws_packet seen;
+    int left;
+    int longest;
+    left = 0;
+    start_run();
+    add_segment(20, 40, 2'd1, 0, 0, 0, 0, 0, 0, 0, 0, 16'd0, 16'd100);
+
+    step("insert on 16379 bytes leaves with the largest length, 16383");
+    insert_one(16379, 0, 0, seen);
+    insert_expect(16379, 0, 16'd100, seen);
+    longest = seen == null ? 0 : int'(seen.meta[23:10]);
+
+    step("inserts on 16380 and 16383 bytes are dropped as drop_malformed");
+    insert_dropped(16380, 0, left);
+    insert_dropped(16383, 0, left);
+
+    // malformed is the first reason in the drop order, ahead of the TTL
+    step("insert on 16381 bytes with TTL 1 is counted as drop_malformed");
+    insert_dropped(16381, 8'd1, left);
+
+    step("a normal packet after the drops takes the next number");
+    insert_one(300, 6, 0, seen);
+    insert_expect(300, 6, 16'd101, seen);
+
+    step("16380 and 16383 bytes back to back with packets right behind");
+    egress_kept.delete();
+    egress_keep = 1;
+    send(stimulus.segment_packet(20, 16380, 0), 0);
+    send(stimulus.segment_packet(20, 16383, 0), 0);
+    send(stimulus.segment_packet(20, 64, 0), 0);
+    send(stimulus.segment_packet(20, 16379, 0), 0);
+    drain();
+    egress_keep = 0;
+    foreach (egress_kept[i])
+      if (egress_kept[i].data.size() > 16383)
+        left++;
+    if (egress_kept.size() != 2)
+      fail($sformatf("four inserts back to back gave %0d packets at the egress, expected 2", egress_kept.size()));
+
+    print_figure("insert_longest_length", real'(longest));
+    print_figure("insert_over_length_left", real'(left));
+  endtask
+
+  // ------------------------------------------------------------------
 
   task automatic run_test(string name);
     int sizes_only;
@@ -3770,6 +3983,8 @@ module pws_tb;
       "host_meet": test_host_meet();
       "reset_traffic": test_reset_traffic();
       "reset_sweep": test_reset_sweep();
+      "seq_zero": test_seq_zero();
+      "insert_length": test_insert_length();
       default: fail($sformatf("unknown test %s", name));
     endcase
     end_run();
