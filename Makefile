@@ -187,19 +187,32 @@ $(BUILD)/reports/final_summary.txt: $(BUILD)/final.odb $(BUILD)/final.spef flow/
 # routed database without the picture, for CI
 routed: $(BUILD)/final.odb $(BUILD)/reports/final_summary.txt
 
-# router markers, overflow, unrouted nets and routed slack, against the open items
+# router markers, overflow, unrouted nets and routed slack in both modes, against the open items
 ROUTE_CHECK = python3 scripts/check_route.py
 .PHONY: routed check-route check-route-bad
 check-route: $(BUILD)/reports/final_summary.txt
 	$(ROUTE_CHECK) --route $(BUILD)/reports/eco_route_summary.txt --timing $(BUILD)/reports/final_summary.txt \
-		--pending signoff/pending
+		--shift-timing $(BUILD)/reports/final_shift_summary.txt --pending signoff/pending
 
-# Markers, unrouted nets and a hold miss with no row must fail, and so must a missing report.
+# Markers, unrouted nets and a hold miss with no row in either mode must each fail. A missing
+# report and a missing or truncated shift summary must fail, and their message must name the file.
 check-route-bad:
-	@if $(ROUTE_CHECK) --route tests/cases/route_summary_dirty.txt --timing tests/cases/final_summary_hold_miss.txt \
-		--pending signoff/pending; then echo "check-route-bad: a dirty route passed"; exit 1; fi
-	@if $(ROUTE_CHECK) --route tests/cases/no_such_summary.txt --timing tests/cases/final_summary_hold_miss.txt \
-		--pending signoff/pending; then echo "check-route-bad: a missing report passed"; exit 1; fi
+	@output=$$($(ROUTE_CHECK) --route tests/cases/route_summary_dirty.txt --timing tests/cases/final_summary_hold_miss.txt \
+		--shift-timing tests/cases/final_shift_summary_hold_miss.txt --pending signoff/pending 2>&1) \
+		&& { echo "$$output"; echo "check-route-bad: a dirty route passed"; exit 1; }; \
+	echo "$$output"; \
+	for key in routed_drc routed_unrouted routed_hold_ff routed_shift_hold_ff; do \
+		echo "$$output" | grep -q "^FAIL  check-route: $$key " || { echo "check-route-bad: $$key did not fail"; exit 1; }; \
+	done
+	@for case in "tests/cases/no_such_summary.txt tests/cases/final_shift_summary_hold_miss.txt" \
+		"tests/cases/route_summary_dirty.txt tests/cases/no_such_summary.txt" \
+		"tests/cases/route_summary_dirty.txt tests/cases/final_shift_summary_truncated.txt"; do \
+		set -- $$case; \
+		if output=$$($(ROUTE_CHECK) --route $$1 --timing tests/cases/final_summary_hold_miss.txt --shift-timing $$2 \
+			--pending signoff/pending 2>&1); then echo "check-route-bad: $$1 with $$2 passed"; exit 1; fi; \
+		echo "$$output" | grep -E "^FAIL  check-route: (cannot read tests/cases/no_such|tests/cases/final_shift_summary_truncated)" \
+			|| { echo "$$output"; echo "check-route-bad: $$1 with $$2 failed for another reason"; exit 1; }; \
+	done
 	@echo "check-route-bad: rejected, as it must be"
 
 CI_TARGETS += routed check-route check-route-bad equiv
@@ -225,8 +238,8 @@ include flow/views.mk
 # Targets of the specification that sign-off does not measure, on the routed layout by default
 # (TARGET_DB= another database, TARGET_OFFSETS= its offset table). Run them after route. A miss
 # fails unless signoff/pending lists its key: core_clk_skew, core_clk_insertion, clock_offsets,
-# gray_bus_skew, hold_buffer_area, slvt_cells or idle_power. Utilization at the floorplan is held
-# by check-floorplan.
+# clock_offsets_late, gray_bus_skew, hold_buffer_area, slvt_cells or idle_power. Utilization at
+# the floorplan is held by check-floorplan.
 TARGET_DB ?= $(BUILD)/final.odb
 TARGET_LOGS = build/targets/logs
 TARGET_OFFSETS ?= $(BUILD)/reports/offsets.txt
@@ -283,12 +296,13 @@ hold-buffers-bad:
 slvt-cells-bad:
 	$(call target_bad,slvt-cells,TARGET_CASE=tests/cases/slvt_swap.tcl $(TARGET_RUN) scripts/slvt_cells.tcl)
 
-# The clock-tree table with its first offset raised to 130 ps
+# The clock-tree table with its first offset raised to 130 ps, and then one SRAM clocked late
 clock-offsets-bad:
 	@test -f $(TARGET_OFFSETS) || { echo "$@: no offset table to damage"; exit 1; }
 	@mkdir -p build/targets
 	awk 'NR == 2 { $$2 = "130.0" } 1' $(TARGET_OFFSETS) > build/targets/offsets_bad.txt
 	$(call target_bad,clock-offsets,$(TARGET_ENV) TARGET_OFFSETS=build/targets/offsets_bad.txt $(TARGET_SESSIONS) scripts/clock_offsets.tcl ss)
+	$(call target_bad,clock-offsets-late,TARGET_CASE=tests/cases/late_macro.tcl $(TARGET_ENV) $(TARGET_SESSIONS) scripts/clock_offsets.tcl ss)
 
 # The two activity dumps of idle-power, swapped
 idle-power-bad:

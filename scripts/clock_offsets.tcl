@@ -54,15 +54,24 @@ set register_mean [mean [lmap {pin arrival} [arrivals [register_clock_pins core_
 puts [format "table %s, register mean arrival at SS %.1f ps" $table $register_mean]
 puts [format "%-44s %8s %8s %8s %8s %8s %8s  %s" macro table_ps now_ps read_bef read_aft hold_bef hold_aft path]
 set largest -1e9
+set latest -1e9
 foreach macro [lsort -dictionary $macros] {
     lassign [dict get $rows $macro] offset read_before read_after hold_before hold_after path
     set arrival [clock_arrival [get_pins $macro/clk] core_clk ss]
     if {$arrival eq ""} { error "core_clk does not reach $macro/clk" }
     set now [expr {$register_mean - [midway $arrival]}]
     set largest [expr {max($largest, $offset, $now)}]
+    if {-min($offset, $now) > $latest} {
+        set latest [expr {-min($offset, $now)}]
+        set latest_macro $macro
+    }
     puts [format "%-44s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $macro $offset $now \
         $read_before $read_after $hold_before $hold_after [join $path]]
 }
 
+# Every offset is planned early. A macro clocked after the registers is unplanned skew and
+# takes the 60 ps skew limit, which clock_skew.tcl cannot apply because it leaves the macros out.
+puts [format "latest macro %s, at %+.1f ps from the register mean" $latest_macro $latest]
 verdict clock_offsets $largest 100 ps
+verdict clock_offsets_late $latest 60 ps
 finish_targets
