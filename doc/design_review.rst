@@ -18,7 +18,10 @@ and mixed payloads, reconfiguration, dips of ``out_ready``, resets and full
 rings through it. DR-29 to DR-33 are its findings. DR-34 was not found by the
 review but by a probe run, a copy of the testbench's ``random`` run with
 8-byte outgoing payloads, at seed 48. DR-35 and DR-36 were found against the
-interface document after release 1.1. The fix column gives
+interface document after release 1.1. DR-37 to DR-40 are the review of a
+change to the scheduler and the FIFO exit for four engines, made before its
+RTL by working the four-engine case and backpressure through it, with the
+cases that its trial RTL found. The fix column gives
 the design as it now stands in the specification, so a later finding can
 change the fix of an earlier one.
 
@@ -400,3 +403,60 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
        is known, from a flag of the length registered in S6 (interface
        document, section Drops).
      - ``insert_length`` (``make bench-more``)
+   * - DR-37
+     - serious
+     - Engines 0 to 3 of a slice built with four each convert one channel
+       from 1,024-byte incoming payloads with an RTP header (17 beats) to
+       256-byte outgoing payloads (five beats). Every incoming packet is
+       charged its 17 beats although they never reach the egress, every
+       engine packet six, and the debt pays off one beat a cycle, so the
+       four share 41 beats per 1,024 bytes. The FIFO exit also passes the
+       17 beats and the 20 engine beats one after the other. Each engine
+       moves 5.95 bytes a cycle against 8.
+     - None taken. A take-back of the charge once the descriptor is known,
+       with a second exit lane for repacketized and dropped packets, was
+       reviewed before its RTL and tried in three forms (DR-38, DR-39).
+       None reached 8 or kept the latency, so the miss is listed and the
+       specification states what four engines move.
+     - ``four_engines`` on the slice built with four engines (``make
+       bench-misses``)
+   * - DR-38
+     - serious
+     - The debt register stops at zero. A short repacketized packet enters
+       while the egress is idle, the debt is paid down to zero before its
+       descriptor is known, and a marker is charged in between. Taking back
+       the whole charge leaves the register below the marker's debt by up to
+       the eight cycles between the charge and the take-back, and a plain
+       packet granted on it leaves that much late.
+     - Take back the charge less eight beats, never below zero. This keeps
+       the egress's share safe but leaves up to eight beats per incoming
+       packet, which holds four engines below 8 by itself.
+     - ``four_engines`` with the first attempt (run record Four engines at
+       8 bytes a cycle)
+   * - DR-39
+     - serious
+     - After a spell of backpressure a repacketized packet's beats still
+       wait in the FIFO behind the stalled packets, and once its charge is
+       taken back the debt no longer counts them. With 1,024-byte incoming
+       payloads on one channel of random traffic, 134 plain packets left
+       13 to 17 cycles after entering with ``out_ready`` high. Judging
+       markers on a second debt without the unknown packets' charges let
+       plain packets leave at 13 to 15 cycles on the bench's own seeds.
+     - Keeping the guarantees needs a debt of the FIFO exit as well,
+       charged at every start and paid off only when the exit moves, and an
+       egress debt that stops while an engine packet waits behind the other
+       lane. Not built, since the buffer bound (DR-40) leaves little to gain.
+     - a copy of ``random`` with 1,024-byte incoming payloads, and the
+       latency comparison on ``random`` seeds 1 to 60
+   * - DR-40
+     - serious
+     - One engine of the delivered slice, refilled with 1,024-byte incoming
+       payloads whenever its ring of four 16-row slots has room, moved 7.64
+       bytes a cycle against 8. Each incoming payload holds every buffer
+       macro for 16 cycles, the walker makes eight ops in them and its read
+       queue held six. At four engines 32 bytes a cycle also needs every
+       macro in every cycle.
+     - The read queue holds sixteen ops, enough for two 1,024-byte payloads
+       back to back. One engine moves 8.00, and every other run gives the
+       same verdicts and plain-packet latency on every seed as before.
+     - ``four_engines`` with one engine (``make bench-more``)

@@ -12,7 +12,7 @@ BENCH_TB ?= $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])' 2>/dev/null ||
 BENCH_PERIOD ?= $(shell $(BENCH_JSON) 'd["clocks"][0]["period_ns"]' 2>/dev/null || echo 0.7407)
 BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv
 
-.PHONY: bench bench-build bench-misses bench-more engine-rates xcheck xcheck-noreset
+.PHONY: bench bench-build bench-misses bench-misses-one bench-misses-engines bench-more engine-rates xcheck xcheck-noreset
 
 bench-build: $(BENCH_OBJ)/pws_tb
 
@@ -46,15 +46,15 @@ bench: $(BENCH_OBJ)/pws_tb
 	printf "all runs: %.1f s\n" $$(echo "$$end - $$start" | bc); \
 	test $$failed -eq 0
 
-# $(call bench_list,LIST,LOGS): each run of a comma-separated list, a verdict and figures a line;
-# fails while any run fails
+# $(call bench_list,LIST,LOGS[,BINARY]): each run of a comma-separated list, a verdict and figures
+# a line; fails while any run fails
 define bench_list
 	@mkdir -p $(2)
 	@failed=0; \
 	for args in $$(echo "$(1)" | tr ' ,' '~ '); do \
 	  args=$$(echo "$$args" | tr '~' ' ' | sed 's/^ *//'); \
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
-	  $(BENCH_OBJ)/pws_tb $$args +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1 < /dev/null; \
+	  $(or $(3),$(BENCH_OBJ)/pws_tb) $$args +period_ns=$(BENCH_PERIOD) > $(2)/$$name.log 2>&1 < /dev/null; \
 	  last=$$(awk '/^- (.*: Verilog \$$finish|S i m u l a t i o n)/ { exit } { line = $$0 } END { print line }' $(2)/$$name.log); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "BENCH ERROR" -e "%Error" -e "Assertion failed" $(2)/$$name.log; then \
 	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
@@ -71,23 +71,46 @@ engine-rates: $(BENCH_OBJ)/pws_tb
 	$(call bench_list,$(ENGINE_RATES),$(BENCH_BUILD)/rates)
 
 # Runs beside sign-off's twelve: engine numbers in the RFC 4385 space from a stored tx_next of 0
-# and across the wrap, and control-word inserts at the top of the length range
-BENCH_MORE = +test=seq_zero,+test=insert_length
+# and across the wrap, control-word inserts at the top of the length range, and one engine at
+# 8 bytes a cycle while 1024-byte incoming payloads refill its ring
+BENCH_MORE = +test=seq_zero,+test=insert_length,+test=four_engines +rate_engines=1
 bench-more: $(BENCH_OBJ)/pws_tb
 	$(call bench_list,$(BENCH_MORE),$(BENCH_BUILD)/more)
+
+# The slice built with four engines, for the rate of several engines at once
+ENGINES_BUILD := build/tb_engines
+ENGINES_OBJ := $(ENGINES_BUILD)/obj
+ENGINES_COUNT ?= 4
+
+$(ENGINES_OBJ)/pws_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) tb/bench.mk
+	@mkdir -p $(ENGINES_OBJ)
+	verilator --binary --timing -j $(BENCH_THREADS) --top-module pws_tb --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --x-assign unique --x-initial unique -GREPACK_ENGINES=$(ENGINES_COUNT) \
+	  -Mdir $(ENGINES_OBJ) -o pws_tb $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(ENGINES_BUILD)/build.log 2>&1 \
+	  || { tail -40 $(ENGINES_BUILD)/build.log; exit 1; }
 
 # Runs that fail, kept as open items. Sign-off's bench (design.json) takes at most twelve runs,
 # and one failing run there stops its coverage and mutant checks, so these run here instead:
 # 8 bytes a cycle at 8-byte outgoing payloads, min(8, P/2) at 8 and 16-byte payloads while the
-# ring is refilled, and two runs in which a plain packet whose first beat transfers at an edge
+# ring is refilled, two runs in which a plain packet whose first beat transfers at an edge
 # where out_ready is low leaves at 13 cycles (random traffic with spells of backpressure of 1 to
-# 4 cycles, and line-rate traffic with one-cycle dips). The target fails while any run fails.
+# 4 cycles, and line-rate traffic with one-cycle dips), and 8 bytes a cycle for each of four
+# engines on the slice built with four. The target fails while any run fails.
 BENCH_MISSES = +test=engine_small,+test=engine_sizes_small +sizes_units=1 +long_window,\
 	+test=engine_sizes_small +sizes_units=2 +long_window,+test=random +seed=73 +spell_max=4,\
 	+test=line_rate +seed=1 +dip_percent=20 +spell_max=1
-bench-misses: $(BENCH_OBJ)/pws_tb
+ENGINES_MISSES = +test=four_engines
+bench-misses:
+	@failed=0; \
+	$(MAKE) --no-print-directory bench-misses-one || failed=1; \
+	$(MAKE) --no-print-directory bench-misses-engines || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "bench-misses: listed runs still fail"; exit 1; fi; \
+	echo "bench-misses: every listed run passes, so the list can go"
+bench-misses-one: $(BENCH_OBJ)/pws_tb
 	$(call bench_list,$(BENCH_MISSES),$(BENCH_BUILD)/misses)
-	@echo "bench-misses: every listed run passes, so the list can go"
+bench-misses-engines: $(ENGINES_OBJ)/pws_tb
+	$(call bench_list,$(ENGINES_MISSES),$(ENGINES_BUILD)/misses,$(ENGINES_OBJ)/pws_tb)
 
 # four-state check that no control output is unknown after reset; the simulator comes from tools/
 XCHECK_FILES = $(BENCH_MODELS) $(BENCH_RTL) tb/pws_xcheck_tb.sv

@@ -1,6 +1,9 @@
 // Self-checking top-level testbench of the slice
-module pws_tb;
+module pws_tb
   import pws_reference_pkg::*;
+#(
+  parameter int REPACK_ENGINES = 1
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -44,7 +47,9 @@ module pws_tb;
   logic [17:0]  scan_in;
   logic [17:0]  scan_out;
 
-  pws_slice dut (.*);
+  pws_slice #(
+    .REPACK_ENGINES(REPACK_ENGINES)
+  ) dut (.*);
 
   // one slave on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -496,6 +501,8 @@ module pws_tb;
   longint latency_all_late;
   longint latency_count;
   longint engine_payload_bytes;
+  longint channel_payload_bytes[int];
+  longint channel_starts[int][$];
   int engine_last_stamp[int];
 
   function automatic string packet_text(pws_packet packet);
@@ -671,6 +678,8 @@ module pws_tb;
         report_difference($sformatf("engine packet of engine %0d channel %0d", index / 8, index % 8), expected, seen,
                           expected.rtp);
       engine_payload_bytes += expected.data.size() - (expected.rtp ? 20 : 8);
+      channel_payload_bytes[index] += expected.data.size() - (expected.rtp ? 20 : 8);
+      channel_starts[index].push_back(seen.cycle_out);
       if (expected.rtp && seen.data.size() >= 16) begin
         stamp = {seen.data[12], seen.data[13], seen.data[14], seen.data[15]};
         if (timestamp_known && engine_last_stamp.exists(index) && int'(stamp - engine_last_stamp[index]) < 0)
@@ -1506,6 +1515,8 @@ module pws_tb;
     latency_all_max = 0;
     latency_all_late = 0;
     engine_payload_bytes = 0;
+    channel_payload_bytes.delete();
+    channel_starts.delete();
     timestamp_known = 0;
     ts_rate_tb = 0;
     mask_lo_now = 32'hffffffff;
@@ -2318,6 +2329,90 @@ module pws_tb;
       host_check(ADDR_CHANNELS + 20'(32 * c + 'h18));
   endtask
 
+
+  // ------------------------------------------------------------------
+  // several engines at once
+
+  // Engines 0 to 3 (or the first +rate_engines of them) each convert one channel from 1024-byte
+  // incoming payloads with an RTP header to 256-byte outgoing payloads without one. Every two
+  // cycles the source looks at the next channel in turn and offers it its next incoming packet,
+  // when none of its packets waits at the ingress and its ring has a free slot. We count a slot
+  // free only once the egress has sent all of its payload, which is later than the engine hands
+  // it back, so the ring never refuses a packet. Each engine's rate is taken over its packets
+  // in a window of 12,000 cycles, after its first eight. The buffer carries at most 32 payload
+  // bytes a cycle, so each engine is held to min(8, 32 / engines).
+  task automatic test_four_engines();
+    int used;
+    int slots;
+    int turn;
+    int first;
+    int last;
+    int index;
+    real bound;
+    real rate;
+    real total;
+    longint start;
+    longint starts[$];
+    longint sent[int];
+    pws_packet waiting[int];
+    pws_packet packet;
+    start_run();
+    if (!$value$plusargs("rate_engines=%d", used))
+      used = 4;
+    if (engines < used) begin
+      fail($sformatf("the run needs %0d engines, the slice has %0d", used, engines));
+      used = engines;
+    end
+    slots = used > 4 ? 3 : 4;
+    for (int e = 0; e < used; e++) begin
+      setup_channel(e, 0, 128, 32, 16 * slots * e, slots, 0, 1, 16'($urandom()));
+      add_segment(10 + e, 30 + e, 2'd2, 1, 1, 1, 1, 1, e, 0);
+      sent[8 * e] = 0;
+      waiting[8 * e] = null;
+      channel_payload_bytes[8 * e] = 0;
+    end
+
+    step($sformatf("%0d engines, one channel each, 1024-byte to 256-byte payloads", used));
+    start = core_cycle;
+    turn = 0;
+    while (core_cycle - start < 12000) begin
+      index = 8 * turn;
+      if ((waiting[index] == null || waiting[index].cycle_in >= 0)
+          && sent[index] - channel_payload_bytes[index] <= 1024 * (slots - 1)) begin
+        packet = stimulus.tdm_packet(10 + turn);
+        packet.cycle_in = -1;
+        send(packet, 0);
+        waiting[index] = packet;
+        sent[index] += 1024;
+      end
+      turn = (turn + 1) % used;
+      wait_core(2);
+    end
+
+    total = 0.0;
+    bound = used > 4 ? 32.0 / used : 8.0;
+    for (int e = 0; e < used; e++) begin
+      index = 8 * e;
+      starts.delete();
+      if (channel_starts.exists(index))
+        starts = channel_starts[index];
+      first = 8;
+      last = -1;
+      foreach (starts[i])
+        if (starts[i] < start + 12000)
+          last = i;
+      rate = last > first ? 256.0 * (last - first) / real'(starts[last] - starts[first]) : 0.0;
+      total += rate;
+      print_figure($sformatf("four_engines_engine_%0d_payload_bytes_per_cycle", e), rate);
+      if (rate < bound - 0.0001)
+        fail($sformatf("engine %0d moved %0.4f payload bytes per cycle beside %0d other engines, expected %0.4f",
+                       e, rate, used - 1, bound));
+    end
+    print_figure("four_engines_total_payload_bytes_per_cycle", total);
+    drain();
+    for (int e = 0; e < used; e++)
+      host_check(ADDR_CHANNELS + 20'(256 * e + 'h18));
+  endtask
 
   // ------------------------------------------------------------------
   // gated clocks at idle
@@ -3975,6 +4070,7 @@ module pws_tb;
       "engine_small": test_engine_small();
       "engine_sizes": engine_sizes(1, sizes_only);
       "engine_sizes_small": engine_sizes(0, sizes_only);
+      "four_engines": test_four_engines();
       "idle_clocks": test_idle_clocks();
       "filler": test_filler();
       "buffer": test_buffer();

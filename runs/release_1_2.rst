@@ -1,0 +1,146 @@
+Release 1.2: a full run of the current RTL
+==========================================
+
+Release 1.1 was a functional ECO on the routed database of release 1.0. Its
+RTL and testbench changes were patches, and its layout took three repair
+rounds and threshold swaps to reach +2.6 ps of setup slack at sign-off.
+Release 1.2 folds the patches into ``rtl/`` and ``tb/``, mends two faults
+of the RTL and lays the block out again from synthesis with the release's
+own flow. The ECO's scripts stay in the tree and run at commit d0a2f01.
+
+A full run of the folded RTL
+----------------------------
+
+Run 25 took the RTL of release 1.1 as it stood, before any mend, through
+the whole flow. It was a trial and was not kept. Synthesis gave 77,886
+cells, the same count as the ECO's patched copy. Placement met the clock at
+SS, and the clock tree came out with +9.7 ps of setup slack at SS and +4.7 ps
+of hold slack at FF. The route had no overflow and no markers. The routed
+repair stage found one setup end at -1.1 ps and one hold end at -0.5 ps, and
+left the layout at:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 24 (ECO of release 1.1)
+     - run 25 (full run)
+   * - setup slack, SS (flow)
+     - +8.1 ps after threshold swaps
+     - +7.3 ps
+   * - setup slack, SS (sign-off)
+     - +2.6 ps
+     - +7.3 ps
+   * - hold slack at FF (sign-off)
+     - +7.5 ps
+     - +7.3 ps
+   * - standard cells after routing
+     - 101,373
+     - 93,647
+   * - hold buffers
+     - 7,098 (2.56% of cell area)
+     - 3,643 (1.42%)
+
+A whole sign-off run on run 25 (not kept, without the lock check, which
+needs the project's locked limits beside the checkout) passed every check
+that it reached. The new run has the whole placement to itself, where the ECO
+had to fit the engine's new logic around release 1.0's cells, so the flow
+and sign-off read the worst path alike.
+
+Mends of the RTL
+----------------
+
+Two faults were found against the interface document after release 1.1,
+each with a testbench run that failed before its fix (design review, DR-35
+and DR-36):
+
+* An engine channel in the RFC 4385 space sent 0 as its first sequence
+  number after a core reset. The engine now reads a stored ``tx_next`` of 0
+  as 1 for the number it sends and for the advance. ``seq_zero`` saw 0, 1,
+  2, 3 and ``tx_next`` 4 before, and sees 1, 2, 3, 4 and 5 now.
+* A plain packet of 16380 to 16383 bytes on an insert segment left with a
+  length field of 0 to 3. It is now dropped as ``drop_malformed`` in S7.
+  ``insert_length`` saw lengths 0 and 3 on packets of 16384 and 16387
+  bytes before, and sees both dropped and counted now.
+
+Run 26 lays out the mended RTL. Synthesis gave 79,964 cells. The two mends
+add only a zero test for each channel and one register, and the count moved
+in every unit, so most of the change is synthesis's own variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 25
+     - run 26
+   * - synthesized cells
+     - 77,886
+     - 79,964
+   * - clock tree: setup at SS, hold at FF
+     - +9.7, +4.7 ps
+     - +6.4, +5.5 ps
+   * - routed, before repair: setup at SS, hold at FF
+     - -1.1, -0.5 ps
+     - -24.5, -10.2 ps (6 and 48 ends)
+   * - final: setup at SS, hold at FF (flow)
+     - +7.3, +6.8 ps
+     - +3.6, +5.4 ps
+   * - setup and hold at sign-off (slack check alone)
+     - +7.3, +7.3 ps
+     - +3.4, +6.8 ps
+   * - standard cells after routing, area
+     - 93,647, 17,527.8 um2
+     - 94,301, 17,516.3 um2
+   * - hold buffers
+     - 3,643 (1.42%)
+     - 2,957 (1.15%)
+
+The worst setup path of run 26 runs from the packet FIFO's exit register
+into the S9 data register, inside the FIFO exit, and sign-off reads it
+within 0.2 ps of the flow.
+
+The read queue of sixteen
+-------------------------
+
+A run of the testbench with four engines (run record Four engines at 8 bytes
+a cycle) found that one engine of the delivered slice moves 7.64 bytes a
+cycle when 1,024-byte incoming payloads refill its ring, because each
+payload holds every buffer macro for 16 cycles and the walker's read queue
+of six fills in them (design review, DR-40). Run 27 lays out the RTL of run
+26 with a read queue of sixteen, which brings that case to 8.00.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 26
+     - run 27
+   * - synthesized cells, registers
+     - 79,964, 30,559
+     - 80,511, 30,911
+   * - placed utilization
+     - 64.95%
+     - 65.05%
+   * - clock tree: setup at SS, hold at FF
+     - +6.4, +5.5 ps
+     - +9.5, +5.5 ps
+   * - routed, before repair: setup at SS, hold at FF
+     - -24.5, -10.2 ps
+     - +9.7, +3.0 ps
+   * - final: setup at SS, hold at FF (flow)
+     - +3.6, +5.4 ps
+     - +9.7, +7.5 ps
+   * - standard cells after routing, area
+     - 94,301, 17,516.3 um2
+     - 95,225, 17,704.2 um2
+   * - hold buffers
+     - 2,957 (1.15%)
+     - 3,310 (1.26%)
+
+The ten more entries of the queue add 352 registers and 188 um2 of
+standard-cell area. The route had no overflow, markers or unrouted nets, and
+the routed repair stage found no setup or hold miss, and its hold margin
+added buffers at FF.
