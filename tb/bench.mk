@@ -77,18 +77,27 @@ BENCH_MORE = +test=seq_zero,+test=insert_length,+test=four_engines +rate_engines
 bench-more: $(BENCH_OBJ)/pws_tb
 	$(call bench_list,$(BENCH_MORE),$(BENCH_BUILD)/more)
 
-# The slice built with four engines, for the rate of several engines at once
+# The slice built with four engines, for the rate of several engines at once. The build takes a
+# copy of the top with the parameter's default changed, because the testbench sets no parameter
+# of the design.
 ENGINES_BUILD := build/tb_engines
 ENGINES_OBJ := $(ENGINES_BUILD)/obj
 ENGINES_COUNT ?= 4
+ENGINES_TOP := $(ENGINES_BUILD)/pws_slice.sv
 
-$(ENGINES_OBJ)/pws_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) tb/bench.mk
+$(ENGINES_TOP): rtl/pws_slice.sv tb/bench.mk
+	@mkdir -p $(ENGINES_BUILD)
+	sed 's/^\( *parameter int REPACK_ENGINES = \)1$$/\1$(ENGINES_COUNT)/' $< > $@
+	@grep -q '^ *parameter int REPACK_ENGINES = $(ENGINES_COUNT)$$' $@ \
+	  || { echo "$@: REPACK_ENGINES was not set to $(ENGINES_COUNT)"; rm -f $@; exit 1; }
+
+$(ENGINES_OBJ)/pws_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) $(ENGINES_TOP) tb/bench.mk
 	@mkdir -p $(ENGINES_OBJ)
 	verilator --binary --timing -j $(BENCH_THREADS) --top-module pws_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-	  --x-assign unique --x-initial unique -GREPACK_ENGINES=$(ENGINES_COUNT) \
-	  -Mdir $(ENGINES_OBJ) -o pws_tb $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(ENGINES_BUILD)/build.log 2>&1 \
-	  || { tail -40 $(ENGINES_BUILD)/build.log; exit 1; }
+	  --x-assign unique --x-initial unique \
+	  -Mdir $(ENGINES_OBJ) -o pws_tb $(BENCH_MODELS) $(filter-out rtl/pws_slice.sv,$(BENCH_RTL)) $(ENGINES_TOP) \
+	  $(BENCH_TB) > $(ENGINES_BUILD)/build.log 2>&1 || { tail -40 $(ENGINES_BUILD)/build.log; exit 1; }
 
 # Runs that fail, kept as open items. Sign-off's bench (design.json) takes at most twelve runs,
 # and one failing run there stops its coverage and mutant checks, so these run here instead:

@@ -1,9 +1,6 @@
 // Self-checking top-level testbench of the slice
-module pws_tb
+module pws_tb;
   import pws_reference_pkg::*;
-#(
-  parameter int REPACK_ENGINES = 1
-);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -47,9 +44,7 @@ module pws_tb
   logic [17:0]  scan_in;
   logic [17:0]  scan_out;
 
-  pws_slice #(
-    .REPACK_ENGINES(REPACK_ENGINES)
-  ) dut (.*);
+  pws_slice dut (.*);
 
   // one slave on the bus
   assign ahb_hready = ahb_hreadyout;
