@@ -270,11 +270,10 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
        256-byte incoming payloads. Each payload's four row writes hold every
        macro for four cycles, the engine's two-entry read queue fills, and
        the walker loses two cycles at every fill (7.53 bytes a cycle).
-     - The read queue has four entries. A single payload's four-cycle block
-       and two payloads back to back (four writes, two free cycles, four
-       writes) cost the walker nothing. With three entries the pair cost it
-       two cycles (7.76 bytes a cycle). Three or more payloads back to back
-       are not covered.
+     - The read queue has six entries (four at first, which covered a single
+       payload's four-cycle block and two payloads back to back; six from
+       release 1.1, which cover four). With three entries the pair cost the
+       walker two cycles (7.76 bytes a cycle). Longer payloads are DR-40.
      - 128 and 256-byte outgoing payloads while refilled one incoming packet
        at a time and in back-to-back pairs, 8.0 bytes a cycle over 400
        engine packets (testbench run ``engine_rate``)
@@ -456,7 +455,9 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
        macro for 16 cycles, the walker makes eight ops in them and its read
        queue held six. At four engines 32 bytes a cycle also needs every
        macro in every cycle.
-     - The read queue holds sixteen ops, enough for two 1,024-byte payloads
-       back to back. One engine moves 8.00, and every other run gives the
-       same verdicts and plain-packet latency on every seed as before.
-     - ``four_engines`` with one engine (``make bench-more``)
+     - None taken. A read queue of sixteen ops brings one engine to 8.00
+       with the same verdicts and latency in every other run, but its 352
+       registers took the frozen outline's utilization at the floorplan to
+       64.08% against 63 +- 1%, and the scan-enable tree then missed
+       sign-off's slew limit at SS (0.339 against 0.32 ns, run 27). Listed.
+     - ``four_engines`` with one engine (``make bench-misses``)

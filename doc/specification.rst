@@ -498,10 +498,10 @@ section Engine rate.
 Reads wait while row writes hold the macros. The row writes of a 256-byte
 incoming payload hold all four for four cycles, and those of two payloads
 that arrive back to back hold them for four cycles, leave two free and hold
-them for four more. Two 1,024-byte payloads back to back hold all four for
-32 cycles, in which the walker makes sixteen reads. The walker therefore
-queues up to sixteen, so that it goes on at 8 bytes a cycle through any run
-of incoming payloads.
+them for four more. The walker queues up to six reads, so that it goes on at
+8 bytes a cycle through a run of 256-byte payloads. A 1,024-byte payload
+holds all four macros for 16 cycles, in which the walker makes eight reads,
+so one engine refilled by such payloads moves 7.64 bytes a cycle (listed).
 
 A row write uses up to four macros and an engine read uses one, and every
 payload byte is written once and read once. The buffer therefore carries at
@@ -511,7 +511,7 @@ incoming TDM packet's beats although they never reach the egress, the FIFO
 exit passes them and the engine packets one after the other, and a 1,024-byte
 incoming payload holds every macro for 16 cycles in a row. Converting
 1,024-byte to 256-byte payloads, four engines move 5.95 bytes a cycle each
-(23.9 in all), two move 7.76 each and one moves 8. Taking a repacketized
+(23.9 in all), two move 7.11 each and one moves 7.64. Taking a repacketized
 packet's charge back once its descriptor is known, with a second lane at the
 FIFO exit, raised four engines to 6.4 at best and let plain packets leave
 late after backpressure, so it is not built (run record Four engines at 8
@@ -643,10 +643,10 @@ The engine's parts are built as follows.
        after the design review; the two picks keep the pick out of the
        start's path
    * - read queue
-     - Sixteen entries. An op of a channel that is cleared while it waits is
+     - Six entries. An op of a channel that is cleared while it waits is
        marked and leaves at the head without a read.
-     - two 1,024-byte payloads back to back block reads for 32 cycles, in
-       which the walker makes sixteen ops; the marking keeps the clear out of
+     - each 256-byte payload of a back-to-back run leaves the queue one entry
+       fuller, and four in a row need six; the marking keeps the clear out of
        the queue's shift, a path that would miss the clock
    * - header values
      - Taken when the fill's last read is granted, and each op carries the
@@ -1332,6 +1332,8 @@ cells, and the design is off the planned size by about 6,000 cells with it.
 
 With two engines the count is about 92,000 and with three about 108,000.
 One engine limits repacketized TDM to 8 bytes a cycle and eight channels.
+The engine's beat slots and packet ring bring the slice with one engine to
+79,964 synthesized cells (run 26).
 The outline follows from the measured cell area (section Floorplan).
 
 Targets

@@ -156,10 +156,11 @@ module pws_repack_engine
   logic [4:0]  walk_slots;
   logic [7:0]  walk_base_row;
 
-  // Sixteen entries, so that the walker keeps going while row writes hold every macro. Two
-  // 1024-byte incoming payloads back to back hold all four macros for 32 cycles, in which the
-  // walker makes sixteen ops.
-  localparam int QUEUE_DEPTH = 16;
+  // Six entries, so that the walker keeps going while row writes hold every macro. One
+  // 256-byte incoming payload blocks reads for four cycles of its six, which leaves room for
+  // two reads where the walker makes three, so each payload of a back-to-back run leaves the
+  // queue one entry fuller. Four payloads back to back need six entries.
+  localparam int QUEUE_DEPTH = 6;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   operation_t            queue [QUEUE_DEPTH];

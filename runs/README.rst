@@ -454,6 +454,37 @@ cause, the fix and the figures before and after.
      - 0
      - 17,984
      - 77,872 synthesized (sign-off's count)
+   * - 25
+     - commit 9618253, release 1.1's RTL folded into the tree, full run
+     - routed, sign-off
+     - +7.3 (sign-off +7.3)
+     - 0
+     - +6.8 (FF, sign-off +7.3)
+     - 0
+     - 0
+     - 17,528
+     - 77,886 synthesized, 93,647 routed
+   * - 26
+     - commit 2fd2ee6, engine sequence numbers and over-long inserts mended
+     - routed, sign-off slack
+     - +3.6 (sign-off +3.4)
+     - 0
+     - +5.4 (FF, sign-off +6.8)
+     - 0
+     - 0
+     - 17,516
+     - 79,964 synthesized, 94,301 routed
+   * - 27
+     - commit 8ee36eb, the engine's read queue of sixteen (not taken:
+       floorplan utilization 64.08%, scan-enable slew 0.339 ns at sign-off)
+     - routed, sign-off partial
+     - +9.7
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 17,704
+     - 80,511 synthesized, 95,225 routed
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -486,3 +517,5 @@ Records
 * `Layout of the slot decision change <slot_decision.rst>`_ (runs 20a and 20)
 * `Release 1.0 <release_1_0.rst>`_ (run 20, its sign-off and listed misses)
 * `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g, 22, 23a to 23g and 24a to 24)
+* `Four engines at 8 bytes a cycle <four_engines.rst>`_
+* `Release 1.2: a full run of the current RTL <release_1_2.rst>`_ (runs 25 to 27)

@@ -60,7 +60,7 @@ Attempts
 
 Each attempt is a patch against the RTL of commit 9618253, which is release
 1.1's RTL folded into the tree, and applies there with ``patch -p1``. Only the
-read queue of 16 (the control below) is taken, in run 27 of release 1.2.
+read queue of 16 (the control below) was laid out, in run 27, and not taken.
 
 ``four_engines_takeback.patch`` takes back a repacketized packet's charge when
 its descriptor arrives, less eight beats, because the debt of the other packets
@@ -175,11 +175,15 @@ the copy with long incoming payloads. That copy was run on the second patch
 and the two controls only, and the take-back of the first patch is the same.
 Five engines and the four-state check were not run.
 
-Taken
------
+The read queue of sixteen in layout
+-----------------------------------
 
-The read queue of 16 is in the RTL from run 27, where it brings the delivered
-engine to 8.00 in ``four_engines`` with one engine (``make bench-more``). The
-bench, its extra runs, the engine rates and the listed misses give the same
-verdicts on run 27's RTL as before, and four engines still move 5.95 each,
-which stays listed (``bench_four_engines``).
+The read queue of 16 alone was laid out in run 27 (runs/release_1_2.rst). It
+brought the delivered engine to 8.00 in ``four_engines`` with one engine, and
+every other run kept its verdict, but its 352 registers took the frozen
+outline's utilization at the floorplan from 63.75% to 64.08%, over the
+floorplan check's 63 +- 1%, and sign-off found the scan-enable tree over its
+slew limit at SS (0.339 against 0.32 ns on six pins). It is not taken. One
+engine refilled by 1,024-byte payloads stays at 7.64 and is listed
+(``bench_one_engine_long_payloads``), and four engines at 5.95
+(``bench_four_engines``).

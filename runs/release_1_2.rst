@@ -108,7 +108,7 @@ A run of the testbench with four engines (run record Four engines at 8 bytes
 a cycle) found that one engine of the delivered slice moves 7.64 bytes a
 cycle when 1,024-byte incoming payloads refill its ring, because each
 payload holds every buffer macro for 16 cycles and the walker's read queue
-of six fills in them (design review, DR-40). Run 27 lays out the RTL of run
+of six fills in them (design review, DR-40). Run 27 laid out the RTL of run
 26 with a read queue of sixteen, which brings that case to 8.00.
 
 .. list-table::
@@ -142,5 +142,16 @@ of six fills in them (design review, DR-40). Run 27 lays out the RTL of run
 
 The ten more entries of the queue add 352 registers and 188 um2 of
 standard-cell area. The route had no overflow, markers or unrouted nets, and
-the routed repair stage found no setup or hold miss, and its hold margin
-added buffers at FF.
+the routed repair stage found no setup or hold miss. Its release run (a
+clean-checkout ``make signoff`` of commit 181b5e7, stopped once these two
+misses were seen) then showed why it cannot stay:
+
+* The floorplan check read 64.08% utilization at the floorplan, against
+  63 +- 1% in the frozen outline (63.75% for run 25's RTL).
+* Sign-off's electrical check failed slew at SS in both modes on six pins
+  of the scan-enable tree, the worst ``scan_en_tree_2_0/A`` at 0.339 ns
+  against 0.32. Slack, coverage, the bench and equivalence had passed.
+
+The queue is not taken, and the one-engine case is listed at 7.64
+(``bench_one_engine_long_payloads``). Release 1.2 is the RTL of run 26, and
+its release run lays it out again (below).
