@@ -29,6 +29,40 @@ global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 2}]
 
+# The nets that case analysis holds constant (scan_mode, scan_en) get no slew repair from the
+# timer here, yet sign-off judges their slew: in run 26 it found 31 pins over Liberty's 320 ps
+# at SS, up to 388 ps behind a BUFx2 that placement's repair left on scan_mode across the
+# clocking cells, and up to 326 ps on scan_en leaves sized down to BUFx2. Every buffer that the
+# two ports reach through buffers alone is therefore made at least BUFx8 on scan_mode's side and
+# BUFx4 on scan_en's, in its own threshold voltage.
+proc constant_net_buffers {port} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUFx* [[$inst getMaster] getName]]} continue
+            lappend found $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    return $found
+}
+foreach {port strength} {scan_mode 8 scan_en 4} {
+    set upsized 0
+    foreach inst [constant_net_buffers $port] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUFx([0-9]+)[a-z]*_ASAP7_75t_([RLS]+L?)$} $master -> size vt]} continue
+        if {$size >= $strength} continue
+        $inst swapMaster [[ord::get_db] findMaster BUFx${strength}_ASAP7_75t_$vt]
+        incr upsized
+    }
+    puts "eco: $upsized buffers on $port's constant nets made BUFx$strength"
+}
+
 # Setup of out_ready's paths can be repaired against a later arrival than the SDC's, where
 # sign-off has read that port's paths later than the flow does.
 if {[info exists ::env(REPAIR_OUT_READY_EXTRA)]} {
