@@ -8,7 +8,12 @@ answers the host on the south. The copies are identical and exchange no
 signals with each other.
 
 Figures that follow the layout are marked with the run that made them, and
-each names the command that gives it again. The block's own figures come from
+each names the command that gives it again. They are those of releases 1.0
+and 1.1 (runs 20 and 24). Release 1.2 is a new layout (run 28) in the same
+outline, with the same pins in the same places and the macro row unchanged,
+so the floorplan and the pin table hold for it. Its clock arrivals, port
+timing, scan chains and IR drop are not yet taken into these notes, and run
+24's commands (``make eco``, ``make eco-views``) run at commit d0a2f01. The block's own figures come from
 run 20 of the run table (``runs/README.rst``), the routed layout in
 ``build/pws_slice/final.odb``. The sign-off figures (IR drop, sign-off's mean
 clock arrival and the least hold slacks) are of run 20 too. They come from

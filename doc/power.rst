@@ -11,6 +11,11 @@ data that the cells receive.
 Runs
 ----
 
+The figures here are those of releases 1.0 and 1.1. Release 1.2 is a new
+layout (run 28 of the run table) in the same outline, whose power, threshold
+mix and hold buffers are not yet taken into this document. Run 24's
+commands (``make eco``, ``make eco-targets``) run at commit d0a2f01.
+
 Release 1.0's figures are of run 20 of the run table, the routed layout in
 ``build/pws_slice/final.odb`` (SHA-256 ``fa8363198c6e``). The figures of sign-off's power report
 come from the clean-checkout sign-off of commit ``895804f``, which built the layout again from a

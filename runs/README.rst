@@ -485,6 +485,26 @@ cause, the fix and the figures before and after.
      - 0
      - 17,704
      - 80,511 synthesized, 95,225 routed
+   * - 26, again
+     - release run of commit ffd398f (the RTL of run 26)
+     - routed, sign-off (stopped after electrical failed)
+     - +3.6 (sign-off +3.4)
+     - 0
+     - +5.4 (FF, sign-off +6.8)
+     - 0
+     - 0
+     - 17,516
+     - 79,964 synthesized, 94,301 routed
+   * - 28
+     - commit c9dd1aa, buffers of the constant scan_mode and scan_en nets sized up
+     - routed
+     - +3.5
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 17,531
+     - 79,964 synthesized, 94,299 routed
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -518,4 +538,4 @@ Records
 * `Release 1.0 <release_1_0.rst>`_ (run 20, its sign-off and listed misses)
 * `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g, 22, 23a to 23g and 24a to 24)
 * `Four engines at 8 bytes a cycle <four_engines.rst>`_
-* `Release 1.2: a full run of the current RTL <release_1_2.rst>`_ (runs 25 to 27)
+* `Release 1.2: a full run of the current RTL <release_1_2.rst>`_ (runs 25 to 28)

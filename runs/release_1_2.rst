@@ -155,3 +155,57 @@ misses were seen) then showed why it cannot stay:
 The queue is not taken, and the one-engine case is listed at 7.64
 (``bench_one_engine_long_payloads``). Release 1.2 is the RTL of run 26, and
 its release run lays it out again (below).
+
+Release run of run 26, and run 28
+---------------------------------
+
+The clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit ffd398f
+rebuilt run 26 exactly: the same figures at every stage and 63.89%
+utilization at the floorplan, which the floorplan check passes. Sign-off
+passed lock, design, size, placement, structure, LVS, grid, crossings,
+equivalence, RTL, parasitics, macros, corners, slack (setup +3.4 ps, hold
++6.8 ps), the bench, power and coverage, and failed the electrical check:
+
+::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 31 pins over; worst u_clocking.u_mux_host.u_mux/B2 0.3879 ns (at most 0.32), load_slew24779/A 0.353 ns (at most 0.32)
+
+The misses sit on two nets that case analysis holds constant in both modes.
+A BUFx2 that placement's repair put on ``scan_mode`` drives 42 fF across the
+clocking cells (``scan_mode_buffered1258``, six loads up to 388 ps), and
+scan-enable leaves that later repair sized down to BUFx2 drive 23 flops
+each (up to 326 ps). The timer of the layout tool reports no slew on such
+nets, and its ``repair_design`` on the extracted wires repaired nothing, so
+the flow never saw them. Run 25 passed the same check by placement alone.
+The run was stopped there, so mutants, DRC, IR and the project's scripts
+were not run on run 26.
+
+Run 28 sizes these buffers up in the routed repair stage (``flow/eco.tcl``):
+every buffer that ``scan_mode`` or ``scan_en`` reaches through buffers alone
+becomes at least BUFx8 or BUFx4, in its own threshold voltage. Two scan_mode
+buffers and 1,001 scan-enable leaves were sized up, 1,689 cells were new,
+resized or moved in the stage, and the incremental route had no overflow,
+markers or unrouted nets. The flow reads +3.5 ps of setup at SS and +5.3 ps
+of hold at FF, against +3.6 and +5.4 ps for run 26.
+
+Sign-off's electrical, slack, placement and routing checks on run 28
+(``signoff run signoff/pws_slice.toml --only electrical,slack,placement,routing``)
+left two pins over, on nets that the sizing does not reach:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 567 s
+        fail slew/func/SS: 2 pins over; worst hold23618/A 0.3457 ns (at most 0.32), input_buffer18124/Y 0.3442 ns (at most 0.32)
+  PASS  slack        48 of 48 items passed, 572 s
+  PASS  routing      6 of 6 items passed, 1190 s
+  figures: ... setup_slack_ns=0.003587 hold_slack_ns=0.006555
+
+The project's targets (``make targets``) all pass on run 28, and every
+damaged case is reported as a miss: core_clk skew 49.28 ps, insertion
+370.54 ps, offsets 66.87 ps at most with the latest macro 27.93 ps early,
+Gray bus skew 119.87 and 58.15 ps, hold buffers 1.15%, SLVT 1.93% and idle
+power 4.15%. A clean-checkout release run of commit c9dd1aa was started and
+stopped unfinished at the end of the working session, so it gave no verdict.
+The two nets left, the whole sign-off and the project's other scripts on
+run 28 are open.
