@@ -63,6 +63,59 @@ foreach {port strength} {scan_mode 8 scan_en 4} {
     puts "eco: $upsized buffers on $port's constant nets made BUFx$strength"
 }
 
+# Hold repair also sizes cells down into slow ones, without regard to the slew that they give
+# once their nets are routed again. In run 28 it made a port's input buffer, which drives 100 um
+# of wire, an HB1xp67: on the route stage's wires its output slew was 254 ps at SS, but the net
+# came back from the new route with 14.6 fF in place of 10.7, and sign-off read 344 ps against
+# Liberty's 320. After each hold repair, every cell that this stage gave another master and whose
+# output slew is over three quarters of the limit therefore gets its master from before the stage
+# back and is kept from resizing, and hold is repaired again, so that the ends that then miss get
+# buffers. Up to three rounds; the cells still over the mark are printed.
+set ::hold_slew_kept {}
+proc slew_limit {} {
+    with_output_to_variable text { report_check_types -max_slew }
+    foreach line [split $text \n] {
+        if {[regexp {^\s*\S+\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+} $line -> limit]} { return $limit }
+    }
+    error "slew check: no limit in the max slew report"
+}
+proc resized_slow_cells {before mark} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin [get_pins [get_full_name [get_cells $name]]/[[$iterm getMTerm] getName]]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $mark} { lappend found $name $slew }
+        }
+    }
+    return $found
+}
+proc hold_slew_rounds {stage before} {
+    set block [ord::get_db_block]
+    set mark [expr {0.75 * [slew_limit]}]
+    for {set round 1} {$round <= 3} {incr round} {
+        set found [resized_slow_cells $before $mark]
+        if {[llength $found] == 0} break
+        foreach {name slew} $found {
+            set inst [$block findInst $name]
+            set old [lindex [dict get $before $name] 0]
+            puts [format "%s: slew round %d: %s (%s, %.1f ps) goes back to %s" $stage $round $name \
+                [[$inst getMaster] getName] $slew $old]
+            $inst swapMaster [[ord::get_db] findMaster $old]
+            set_dont_touch [get_cells $name]
+            lappend ::hold_slew_kept $name
+        }
+        repair_hold ${stage}_slew$round -hold_margin -0.01
+    }
+    set left [resized_slow_cells $before $mark]
+    puts [format "%s: resized cells over %.0f ps of output slew after hold repair: %d %s" $stage $mark \
+        [expr {[llength $left] / 2}] $left]
+}
+
 # Setup of out_ready's paths can be repaired against a later arrival than the SDC's, where
 # sign-off has read that port's paths later than the flow does.
 if {[info exists ::env(REPAIR_OUT_READY_EXTRA)]} {
@@ -73,9 +126,14 @@ set hold_reserve 6.0
 port_hold_margin
 set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
 repair_hold eco -hold_margin -0.01
+hold_slew_rounds eco $before
 shift_mode
 set_clock_uncertainty -hold [expr {8.0 + $hold_reserve}] [all_clocks]
 repair_hold eco_shift -hold_margin -0.01
+hold_slew_rounds eco_shift $before
+foreach name $::hold_slew_kept {
+    unset_dont_touch [get_cells $name]
+}
 detailed_placement
 check_placement
 
