@@ -199,3 +199,82 @@ catches it. Together with mutant 11, the design's bench alone catches 28 of
 30 (93.3%), and with the extra bench 30 of 30. The control draw is
 unchanged at 19 of 20, with mutant 106 surviving as before. Coverage stood at
 99.4% of lines and 98.0% of branches (686 of 700).
+
+The draw of release 1.2
+-----------------------
+
+Sign-off's mutant check on the RTL of release 1.2 (``signoff run
+signoff/pws_slice.toml --only mutants`` on commit b1e1999, the same draw as
+CI's on commit ffd398f) caught 28 of 30 mutants with the design's bench
+alone, and 30 of 30 with the extra bench. In the control draw 17 of 20 were
+caught and three survived:
+
+=========== =====================================================================================
+mutant      change
+=========== =====================================================================================
+93          ``send_done`` stuck at 0 in ``send_done || out_skip``, so that ``out_moved`` rises
+            only after a skipped entry (``pws_repack_engine``)
+97          ``!entry_dead[mark_following]`` stuck at 1 in ``request_next_valid``
+            (``pws_repack_engine``)
+108         ``s0_op != OP_IDLE`` stuck at 1 as the load condition of ``s1_label_offset``
+            (``pws_extract``)
+=========== =====================================================================================
+
+Mutant 108 is the change of mutant 105 above, and the proofs of ``make
+formal`` cover it unchanged.
+
+Mutant 93 changes the engine's ``packet_valid`` in one cycle only: the cycle
+after ``send_done``, where the head registers still hold the entry that just
+left. No beat can be loaded in that cycle, so the change never reaches a
+port of the repacketizer. ``send_done`` is ``packet_shift && packet_last``,
+and ``packet_shift`` is ``load`` for the head engine. At that edge
+``pws_repack`` sets ``out_loaded`` and loads ``eng_eop`` from ``head_last``,
+which is the engine's ``packet_last``. In the next cycle ``out_loaded`` and
+``eng_eop`` are both 1, so ``load``, which needs ``!out_loaded || (take &&
+!eng_eop)``, is 0 for every engine whatever ``packet_valid`` reads.
+``packet_valid`` is read nowhere else in the engine or the unit top. This is
+an argument from the RTL and is not run through a prover. No test can catch
+the mutant, because it changes no port of the slice.
+
+Mutant 97 changes ``request_next_valid`` only while the entry behind the
+marked one is both assured and dead. ``make formal-engine`` proves that no
+entry of the engine is ever both (``formal/engine.sby``, task ``engine``, on
+``formal/engine_miter.sv``). A clear of a channel kills that channel's walk
+and every op of it waiting in the read queue, an op emitted in the cycle of
+the clear cannot belong to the channel, and an op popped in the cycle of a
+clear of its channel does not assure its entry. So once an entry is dead,
+nothing is left that could assure it. The solver needed some invariants
+beside the claim, on the order of the pointers, on the walker, on the queue
+and on the tag pipeline, and proves them with it:
+
+::
+
+  [build/formal/engine] summary: engine_0 (smtbmc yices) returned pass for induction
+  [build/formal/engine] summary: successful proof by k-induction.
+  [build/formal/engine] DONE (PASS, rc=0)
+
+Reset is held in the first cycle and every other input is free, later
+resets, clears, grants and ``test_enable`` included, with one assumption
+from the unit top: ``packet_shift`` comes only while the engine's
+``packet_valid`` is high, because ``pws_repack`` loads a beat only with
+``head_valid``, which is the head engine's ``packet_valid``. The eight header
+registers sit behind clock gates, which the proof's single clock does not
+model, so they are cut into free values. That only widens what the engine
+may do, since ``packet_last`` may then take any value.
+
+``make formal-engine-bad`` runs the same claim on a copy of the engine whose
+``pop_kept`` no longer excludes a clear of the op's channel in the cycle of
+the pop. It fails at step 8, where a fill of channel 3 had its last op
+popped at step 7 together with a clear of channel 3, and the trace is
+printed. The miter also holds the mutant beside the RTL, and can compare
+``request_next_valid`` directly, but that equality is not inductive, since
+the two engines start from unrelated values in the registers without a
+reset. Neither k-induction nor ABC's ``pdr`` (200 s) gave an answer on it,
+so ``make formal`` proves the invariant alone, which is enough, because the
+mutant's next-state logic is the RTL's and only that output term differs.
+``make formal`` took 27 s with both engine targets.
+
+With these, every survivor of the release 1.2 draw changes no port of the
+slice: 97 by proof, 93 by the argument above, and 108 by the proofs above
+together with the reading of the RTL that they leave open. No test can catch
+any of the three.
