@@ -30,11 +30,9 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 2}]
 
 # The nets that case analysis holds constant (scan_mode, scan_en) get no slew repair from the
-# timer here, yet sign-off judges their slew: in run 26 it found 31 pins over Liberty's 320 ps
-# at SS, up to 388 ps behind a BUFx2 that placement's repair left on scan_mode across the
-# clocking cells, and up to 326 ps on scan_en leaves sized down to BUFx2. Every buffer that the
-# two ports reach through buffers alone is therefore made at least BUFx8 on scan_mode's side and
-# BUFx4 on scan_en's, in its own threshold voltage.
+# timer here, yet sign-off judges their slew, and placement's repair leaves BUFx2 drivers on them.
+# Every buffer that the two ports reach through buffers alone is made at least BUFx8 on
+# scan_mode's side and BUFx4 on scan_en's, in its own threshold voltage.
 proc constant_net_buffers {port} {
     set found {}
     set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -63,14 +61,11 @@ foreach {port strength} {scan_mode 8 scan_en 4} {
     puts "eco: $upsized buffers on $port's constant nets made BUFx$strength"
 }
 
-# Hold repair also sizes cells down into slow ones, without regard to the slew that they give
-# once their nets are routed again. In run 28 it made a port's input buffer, which drives 100 um
-# of wire, an HB1xp67: on the route stage's wires its output slew was 254 ps at SS, but the net
-# came back from the new route with 14.6 fF in place of 10.7, and sign-off read 344 ps against
-# Liberty's 320. After each hold repair, every cell that this stage gave another master and whose
-# output slew is over three quarters of the limit therefore gets its master from before the stage
-# back and is kept from resizing, and hold is repaired again, so that the ends that then miss get
-# buffers. Up to three rounds; the cells still over the mark are printed.
+# Hold repair sizes cells down into slow delay cells without regard to the slew that they give
+# once their nets are routed again, and a rerouted net can carry a third more wire than before.
+# After each hold repair, a cell that this stage gave another master and whose output slew is over
+# three quarters of the limit gets its old master back and is kept from resizing, and hold is
+# repaired again, so that the ends that then miss get buffers.
 set ::hold_slew_kept {}
 proc slew_limit {} {
     with_output_to_variable text { report_check_types -max_slew }
