@@ -505,6 +505,26 @@ cause, the fix and the figures before and after.
      - 0
      - 17,531
      - 79,964 synthesized, 94,299 routed
+   * - 29
+     - commit b1e1999, cells that hold repair sized into slow drivers given their size back
+     - routed, sign-off
+     - +3.5 (sign-off +4.0)
+     - 0
+     - +5.3 (FF, sign-off +7.0)
+     - 0
+     - 0
+     - 17,532
+     - 79,964 synthesized, 94,312 routed
+   * - 29, again
+     - release run of commit b1e1999 (same final DEF as run 29)
+     - routed, sign-off
+     - +4.0 (sign-off)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 17,535
+     - 79,950 synthesized (sign-off's count)
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -538,4 +558,4 @@ Records
 * `Release 1.0 <release_1_0.rst>`_ (run 20, its sign-off and listed misses)
 * `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g, 22, 23a to 23g and 24a to 24)
 * `Four engines at 8 bytes a cycle <four_engines.rst>`_
-* `Release 1.2: a full run of the current RTL <release_1_2.rst>`_ (runs 25 to 28)
+* `Release 1.2: a full run of the current RTL <release_1_2.rst>`_ (runs 25 to 29)

@@ -206,6 +206,77 @@ damaged case is reported as a miss: core_clk skew 49.28 ps, insertion
 370.54 ps, offsets 66.87 ps at most with the latest macro 27.93 ps early,
 Gray bus skew 119.87 and 58.15 ps, hold buffers 1.15%, SLVT 1.93% and idle
 power 4.15%. A clean-checkout release run of commit c9dd1aa was started and
-stopped unfinished at the end of the working session, so it gave no verdict.
-The two nets left, the whole sign-off and the project's other scripts on
-run 28 are open.
+stopped unfinished, so it gave no verdict.
+
+Run 29: slow drivers from hold repair
+-------------------------------------
+
+Both pins left on run 28 sit on one net, ``input_buffered17887``, from the
+input buffer of ``in_data[448]`` at the west edge to a hold buffer in front
+of ``u_ingress.s0_data[448]`` about 100 um away. The routed repair stage's
+hold repair had sized that input buffer from BUFx4 down to HB1xp67 to delay
+the path at FF. On the route stage's wires the net carried 10.7 fF and the
+HB1xp67 gave 254 ps at SS, so the stage saw nothing wrong. The wires of
+every net on a resized cell are routed again, and the new route of this one
+carried 14.6 fF, which took the slew to 344 ps. Hold at SS on that path was
++137.8 ps, so nothing needed the cell that slow there.
+
+The routed repair stage (``flow/eco.tcl``) now looks at every cell that it
+gave another master, after each hold repair. A cell whose output slew is
+over three quarters of the limit (240 ps) gets its master from before the
+stage back, is kept from resizing, and hold is repaired again, so that the
+ends that then miss get buffers. In run 29 six cells went back, all input or
+load buffers sized down to HB1xp67 with 244 to 262 ps of output slew, and
+the second hold repair added 13 buffers and resized five other cells::
+
+  eco: slew round 1: input_buffer18124 (HB1xp67_ASAP7_75t_R, 256.7 ps) goes back to BUFx4_ASAP7_75t_R
+  eco_slew1: hold repair added 13 cells
+  eco: resized cells over 240 ps of output slew after hold repair: 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 28
+     - run 29
+   * - final: setup at SS, hold at FF (flow)
+     - +3.5, +5.3 ps
+     - +3.5, +5.3 ps
+   * - setup and hold at sign-off
+     - +3.6, +6.6 ps
+     - +4.0, +7.0 ps
+   * - pins over the slew limit at sign-off
+     - 2 (up to 345.7 ps)
+     - 0
+   * - standard cells after routing, area
+     - 94,299, 17,531.1 um2
+     - 94,312, 17,531.9 um2
+   * - hold buffers
+     - 2,955 (1.15%)
+     - 2,968 (1.15%)
+
+The release run
+---------------
+
+The clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit
+b1e1999 rebuilt run 29 with the same figures at every stage and gave::
+
+  PASS  electrical   13 of 13 items passed, 821 s
+  PASS  slack        48 of 48 items passed, 827 s
+  PASS  ir           2 of 2 items passed, 1956 s
+  PASS  drc          3 of 3 items passed, 3301 s
+  PASS  mutants      2 of 2 items passed, 3337 s
+  SIGNOFF PASS pws_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +3.98 ps, hold +6.95 ps, 111.79 mW over the workload run, IR
+drop of 0.91% on VDD and 0.62% on VSS, line and branch coverage of 99.5%
+and 97.9%, and 28 of 30 mutants (17 of 20 in the control draw) caught by
+the design's own bench. Sign-off's DRC ran on 188 of the die's 936
+windows, as it always does. Every project target passed with its damaged
+cases missed (core_clk skew 49.33 ps, insertion 370.59 ps, offsets 66.85 ps
+at most with the latest macro 27.90 ps early, Gray bus skew 119.86 and 58.15
+ps, hold buffers 1.15%, SLVT 1.93%, idle power 4.15%), and so did the scan
+shift simulation of the routed netlist, its equivalence proof, the routed
+checks of both modes, the four-state check and the check of the hand-off
+views. ``make bench-misses`` fails on the listed misses, as it must.
