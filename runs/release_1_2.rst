@@ -280,3 +280,15 @@ ps, hold buffers 1.15%, SLVT 1.93%, idle power 4.15%), and so did the scan
 shift simulation of the routed netlist, its equivalence proof, the routed
 checks of both modes, the four-state check and the check of the hand-off
 views. ``make bench-misses`` fails on the listed misses, as it must.
+
+In the same checkout, ``signoff run signoff/pws_slice.toml --release``
+then applied sign-off's release bars to run 29, in which the extra bench
+counts for neither coverage nor mutants, and compared its figures with
+``runs/signoff.csv``::
+
+  PASS  record       37 of 37 items passed, 0 s
+  SIGNOFF PASS pws_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+By the design's own bench, mutants 11 and 21 survive in the whole draw and
+93, 97 and 108 in the control draw, all five as described in the record
+Proofs on surviving mutants.
