@@ -242,12 +242,13 @@ of another marker, and the host slot goes ahead of markers. Plain packets
 therefore keep at least every other slot while an engine sends short
 packets, and an access to the mutable state never waits for an engine.
 
-An engine moves at most 8 payload bytes a cycle, and one engine packet leaves
-at most every two cycles. It reaches min(8, P/2) bytes a cycle at
-outgoing payloads of P bytes while the channel's ring drains. While the ring
-is refilled by 256-byte incoming payloads, each of which takes five beats of
-the ingress, it reaches min(8, 256 / (512/P + 5)): 3.71 bytes a cycle at
-8 bytes, 6.92 at 16 bytes and 8 from 32 bytes.
+An engine moves up to 8 payload bytes a cycle on average, with incoming
+payloads of every size, and one engine packet leaves at most every two
+cycles. It reaches min(8, P/2) bytes a cycle at outgoing payloads of P bytes
+while the channel's ring drains. While the ring is refilled by 256-byte
+incoming payloads, each of which takes five beats of the ingress, it reaches
+min(8, 256 / (512/P + 5)): 3.71 bytes a cycle at 8 bytes, 6.92 at 16 bytes
+and 8 from 32 bytes.
 
 Packet processing
 -----------------

@@ -499,9 +499,12 @@ Reads wait while row writes hold the macros. The row writes of a 256-byte
 incoming payload hold all four for four cycles, and those of two payloads
 that arrive back to back hold them for four cycles, leave two free and hold
 them for four more. The walker queues up to six reads, so that it goes on at
-8 bytes a cycle through a run of 256-byte payloads. A 1,024-byte payload
-holds all four macros for 16 cycles, in which the walker makes eight reads,
-so one engine refilled by such payloads moves 7.64 bytes a cycle (listed).
+8 bytes a cycle through a run of 256-byte payloads. A payload of 768 bytes
+or more holds all four macros for 12 to 16 cycles, in which the walker
+makes six to eight reads, and it then waits on a full queue. The walker
+counts those cycles, up to 31, and makes up each one later with a 16-byte
+op that has no skip cycle after it. An engine therefore keeps 8 bytes a
+cycle on average from incoming payloads of every size.
 
 A row write uses up to four macros and an engine read uses one, and every
 payload byte is written once and read once. The buffer therefore carries at
@@ -510,12 +513,13 @@ in every cycle. Four engines do not reach it. The egress debt charges an
 incoming TDM packet's beats although they never reach the egress, the FIFO
 exit passes them and the engine packets one after the other, and a 1,024-byte
 incoming payload holds every macro for 16 cycles in a row. Converting
-1,024-byte to 256-byte payloads, four engines move 5.95 bytes a cycle each
-(23.9 in all), two move 7.11 each and one moves 7.64. Taking a repacketized
-packet's charge back once its descriptor is known, with a second lane at the
-FIFO exit, raised four engines to 6.4 at best and let plain packets leave
-late after backpressure, so it is not built (run record Four engines at 8
-bytes a cycle). A fifth engine adds 8 channels but no bandwidth.
+1,024-byte to 256-byte payloads, four engines move 6.2 bytes a cycle each
+(24.9 in all), two and three move 7.76 each and one moves 8. Taking a
+repacketized packet's charge back once its descriptor is known, with a second
+lane at the FIFO exit, raised four engines of the earlier walker to 6.4 at
+best and let plain packets leave late after backpressure, so it is not built
+(run record Four engines at 8 bytes a cycle). A fifth engine adds 8 channels
+but no bandwidth.
 
 Engine rate
 ~~~~~~~~~~~
@@ -638,10 +642,13 @@ The engine's parts are built as follows.
      - The next fill starts in the cycle of a last op of one unit, and a fill
        may start on the slots of the entry that moves to the send area next.
        Those slots stay busy when that entry moves. The next channel is
-       picked for both outcomes of a start, and the start selects one.
+       picked for both outcomes of a start, and the start selects one. A
+       cycle lost to a full read queue is made up by a 16-byte op without
+       its skip cycle, for up to 31 lost cycles.
      - 13 units in 13 cycles at 104 bytes, 8.0 at 256 bytes; the kept slots
        after the design review; the two picks keep the pick out of the
-       start's path
+       start's path; the made-up cycles keep 8.0 behind the row writes of
+       incoming payloads of 768 bytes and more
    * - read queue
      - Six entries. An op of a channel that is cleared while it waits is
        marked and leaves at the head without a read.
@@ -654,17 +661,17 @@ The engine's parts are built as follows.
      - a disabling write that also changes the settings must not reach a
        packet that leaves whole (design review)
 
-An engine packet goes through these steps. The channel is picked a cycle
-ahead of its fill start. The walker then emits one op a cycle, with a skip
-cycle after each 16-byte op, so a fill of n 8-byte units takes n cycles. An
-op leaves the read queue when the buffer grants it, which row writes can
-hold back, and lands in the packet's staging slots three cycles later. When
-the last op is granted, the header values are taken and the packet may ask
-for its gap. The marker takes the next slot that the scheduler gives it,
-runs down the header path, and at the FIFO exit the egress takes the
-packet's beats from the send slots, one a cycle. At 8-byte payloads in
-steady state a fill starts every two cycles, each in the slots that the
-packet two places ahead has just left.
+An engine packet goes through these steps. The channel is picked a cycle ahead
+of its fill start. The walker then emits one op a cycle, with a skip cycle
+after each 16-byte op, so a fill of n 8-byte units takes n cycles unless the
+walker makes up lost cycles. An op leaves the read queue when the buffer
+grants it, which row writes can hold back, and lands in the packet's staging
+slots three cycles later. When the last op is granted, the header values are
+taken and the packet may ask for its gap. The marker takes the next slot that
+the scheduler gives it, runs down the header path, and at the FIFO exit the
+egress takes the packet's beats from the send slots, one a cycle. At 8-byte
+payloads in steady state a fill starts every two cycles, each in the slots
+that the packet two places ahead has just left.
 
 Host port and timestamp
 -----------------------

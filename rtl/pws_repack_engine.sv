@@ -338,6 +338,25 @@ module pws_repack_engine
     start_width <= start ? ch_width[pick_after_start] : ch_width[pick_standing];
   end
 
+  // Cycles that a full read queue has cost the walker. Each is made up by a 16-byte op without
+  // its skip cycle, so that the walker keeps 8 bytes a cycle over the row writes of a long
+  // incoming payload, which hold every macro for up to 16 cycles.
+  logic [4:0] walk_lag;
+  logic       walk_stall;
+  logic       walk_catch_up;
+
+  assign walk_stall = walk_active && !walk_skip && !walk_kill && (queue_count == COUNT_BITS'(QUEUE_DEPTH));
+  assign walk_catch_up = emit && two && !fill_end && (walk_lag != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      walk_lag <= '0;
+    else if (walk_stall && (walk_lag != '1))
+      walk_lag <= walk_lag + 5'd1;
+    else if (walk_catch_up)
+      walk_lag <= walk_lag - 5'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_active <= 1'b0;
@@ -350,7 +369,7 @@ module pws_repack_engine
     end else begin
       if (walk_kill || (emit && fill_end))
         walk_active <= 1'b0;
-      walk_skip <= emit && two;
+      walk_skip <= emit && two && !walk_catch_up;
     end
   end
 

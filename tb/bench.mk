@@ -71,8 +71,9 @@ engine-rates: $(BENCH_OBJ)/pws_tb
 	$(call bench_list,$(ENGINE_RATES),$(BENCH_BUILD)/rates)
 
 # Runs beside sign-off's twelve: engine numbers in the RFC 4385 space from a stored tx_next of 0
-# and across the wrap, and control-word inserts at the top of the length range
-BENCH_MORE = +test=seq_zero,+test=insert_length
+# and across the wrap, control-word inserts at the top of the length range, and one engine's
+# 8 bytes a cycle while incoming payloads of 512 to 1024 bytes refill its ring
+BENCH_MORE = +test=seq_zero,+test=insert_length,+test=engine_long_payloads
 bench-more: $(BENCH_OBJ)/pws_tb
 	$(call bench_list,$(BENCH_MORE),$(BENCH_BUILD)/more)
 
@@ -103,12 +104,11 @@ $(ENGINES_OBJ)/pws_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) $(ENGINES_TOP) t
 # 8 bytes a cycle at 8-byte outgoing payloads, min(8, P/2) at 8 and 16-byte payloads while the
 # ring is refilled, two runs in which a plain packet whose first beat transfers at an edge
 # where out_ready is low leaves at 13 cycles (random traffic with spells of backpressure of 1 to
-# 4 cycles, and line-rate traffic with one-cycle dips), 8 bytes a cycle for one engine while
-# 1024-byte incoming payloads refill its ring, and for each of four engines on the slice built
-# with four. The target fails while any run fails.
+# 4 cycles, and line-rate traffic with one-cycle dips), and 8 bytes a cycle for each of four
+# engines on the slice built with four. The target fails while any run fails.
 BENCH_MISSES = +test=engine_small,+test=engine_sizes_small +sizes_units=1 +long_window,\
 	+test=engine_sizes_small +sizes_units=2 +long_window,+test=random +seed=73 +spell_max=4,\
-	+test=line_rate +seed=1 +dip_percent=20 +spell_max=1,+test=four_engines +rate_engines=1
+	+test=line_rate +seed=1 +dip_percent=20 +spell_max=1
 ENGINES_MISSES = +test=four_engines
 bench-misses:
 	@failed=0; \

@@ -2409,6 +2409,67 @@ module pws_tb;
       host_check(ADDR_CHANNELS + 20'(256 * e + 'h18));
   endtask
 
+  // One engine converts incoming payloads of 512, 640, 768, 896 and 1024 bytes, each size on a
+  // channel of its own with a ring of four slots, to 256-byte outgoing payloads, one size after
+  // the other. The ring is refilled as in four_engines, so a long incoming payload holds every
+  // buffer macro for up to 16 cycles while the engine reads out the ones before it. Each size
+  // must reach the engine's 8 bytes a cycle, taken over its packets in 6,000 cycles after its
+  // first eight.
+  task automatic test_engine_long_payloads();
+    int units[5] = '{64, 80, 96, 112, 128};
+    int base;
+    int first;
+    int last;
+    real rate;
+    longint start;
+    longint sent;
+    longint starts[$];
+    pws_packet waiting;
+    pws_packet packet;
+    start_run();
+    base = 0;
+    foreach (units[i]) begin
+      setup_channel(0, i, units[i], 32, base, 4, 0, 1, 16'($urandom()));
+      add_segment(10 + i, 30 + i, 2'd2, 1, 1, 1, 1, 1, 0, i);
+      channel_payload_bytes[i] = 0;
+      base += 4 * units[i] / 8;
+    end
+
+    foreach (units[i]) begin
+      step($sformatf("one engine, %0d-byte to 256-byte payloads", 8 * units[i]));
+      start = core_cycle;
+      sent = 0;
+      waiting = null;
+      while (core_cycle - start < 6000) begin
+        if ((waiting == null || waiting.cycle_in >= 0)
+            && sent - channel_payload_bytes[i] <= 8 * units[i] * 3) begin
+          packet = stimulus.tdm_packet(10 + i);
+          packet.cycle_in = -1;
+          send(packet, 0);
+          waiting = packet;
+          sent += 8 * units[i];
+        end
+        wait_core(2);
+      end
+
+      starts.delete();
+      if (channel_starts.exists(i))
+        starts = channel_starts[i];
+      first = 8;
+      last = -1;
+      foreach (starts[k])
+        if (starts[k] < start + 6000)
+          last = k;
+      rate = last > first ? 256.0 * (last - first) / real'(starts[last] - starts[first]) : 0.0;
+      print_figure($sformatf("engine_%0d_byte_payloads_payload_bytes_per_cycle", 8 * units[i]), rate);
+      if (rate < 8.0 - 0.0001)
+        fail($sformatf("an engine moved %0.4f payload bytes per cycle from %0d-byte incoming payloads, expected 8",
+                       rate, 8 * units[i]));
+      drain();
+      host_check(ADDR_CHANNELS + 20'(32 * i + 'h18));
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // gated clocks at idle
 
@@ -4066,6 +4127,7 @@ module pws_tb;
       "engine_sizes": engine_sizes(1, sizes_only);
       "engine_sizes_small": engine_sizes(0, sizes_only);
       "four_engines": test_four_engines();
+      "engine_long_payloads": test_engine_long_payloads();
       "idle_clocks": test_idle_clocks();
       "filler": test_filler();
       "buffer": test_buffer();
