@@ -451,13 +451,16 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
      - serious
      - One engine of the delivered slice, refilled with 1,024-byte incoming
        payloads whenever its ring of four 16-row slots has room, moved 7.64
-       bytes a cycle against 8. Each incoming payload holds every buffer
-       macro for 16 cycles, the walker makes eight ops in them and its read
-       queue held six. At four engines 32 bytes a cycle also needs every
-       macro in every cycle.
-     - None taken. A read queue of sixteen ops brings one engine to 8.00
-       with the same verdicts and latency in every other run, but its 352
-       registers took the frozen outline's utilization at the floorplan to
-       64.08% against 63 +- 1%, and the scan-enable tree then missed
-       sign-off's slew limit at SS (0.339 against 0.32 ns, run 27). Listed.
-     - ``four_engines`` with one engine (``make bench-misses``)
+       bytes a cycle against 8, and 7.84 from 768-byte payloads. Each
+       incoming payload holds every buffer macro for 12 to 16 cycles, the
+       walker makes six to eight ops in them and its read queue held six,
+       and the walker never made up the cycles it then waited. At four
+       engines 32 bytes a cycle also needs every macro in every cycle.
+     - The walker counts the cycles in which a full read queue holds it, up
+       to 31, and makes up each with a 16-byte op that has no skip cycle
+       after it. One engine moves 8.00 from 512 to 1,024-byte payloads, two
+       and three 7.76 each, four 6.2 (listed). A read queue of sixteen ops
+       also gave one engine 8.00, but its 352 registers did not fit the
+       frozen outline (run 27).
+     - ``engine_long_payloads`` (``make bench-more``), 7.84, 7.73 and 7.64 at
+       768, 896 and 1,024 bytes before the fix

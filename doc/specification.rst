@@ -533,10 +533,11 @@ engine packet needs one for its marker. A one-beat engine packet is charged
 two beats, which is exactly the two cycles of its slot, and a longer one is
 charged its beats plus one, which its fill of 8 cycles or more covers. At
 outgoing payloads of P bytes an engine on its own can therefore move at most
-P/2 bytes a cycle, and the walker at most 8, so the bound is min(8, P/2): 4
-bytes a cycle at 8-byte payloads and 8 from 16 bytes up. One start every two
-cycles is 675 Mpps, above the 595 Mpps of the 400G line that the egress
-feeds, so a higher engine packet rate would have no use at the port.
+P/2 bytes a cycle, and the walker at most 8 on average, so the bound is
+min(8, P/2): 4 bytes a cycle at 8-byte payloads and 8 from 16 bytes up. One
+start every two cycles is 675 Mpps, above the 595 Mpps of the 400G line that
+the egress feeds, so a higher engine packet rate would have no use at the
+port.
 
 The ring is refilled through the same ingress, and that costs slots too.
 An incoming TDM packet is charged its beats like any other start, because

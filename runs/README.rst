@@ -525,6 +525,36 @@ cause, the fix and the figures before and after.
      - 0
      - 17,535
      - 79,950 synthesized (sign-off's count)
+   * - 30
+     - walker's made-up cycles counted to 15 (not committed)
+     - routed
+     - +16.8
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 17,476
+     - 78,760 synthesized, 93,609 routed
+   * - 31
+     - commit d1b4ed3, walker's made-up cycles counted to 31
+     - routed
+     - +6.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 17,623
+     - 79,014 synthesized, 95,570 routed
+   * - 31, again
+     - release run of commit d1b4ed3 (same final DEF as run 31)
+     - routed, sign-off
+     - +9.3 (sign-off)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 17,626
+     - 79,000 synthesized (sign-off's count)
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -559,3 +589,4 @@ Records
 * `Release 1.1: engine rate at small outgoing payloads <release_1_1.rst>`_ (runs 22a to 22g, 22, 23a to 23g and 24a to 24)
 * `Four engines at 8 bytes a cycle <four_engines.rst>`_
 * `Release 1.2: a full run of the current RTL <release_1_2.rst>`_ (runs 25 to 29)
+* `Release 1.3: one engine at 8 bytes a cycle behind long incoming payloads <release_1_3.rst>`_ (runs 30 and 31)

@@ -187,3 +187,8 @@ slew limit at SS (0.339 against 0.32 ns on six pins). It is not taken. One
 engine refilled by 1,024-byte payloads stays at 7.64 and is listed
 (``bench_one_engine_long_payloads``), and four engines at 5.95
 (``bench_four_engines``).
+
+Release 1.3 mends the one-engine case in the walker instead, which makes up
+the cycles that a full read queue costs it (run record Release 1.3). With
+it, one engine moves 8.00, two and three 7.76 each and four 6.21 to 6.25
+each, so four engines stay listed.

@@ -278,3 +278,14 @@ With these, every survivor of the release 1.2 draw changes no port of the
 slice: 97 by proof, 93 by the argument above, and 108 by the proofs above
 together with the reading of the RTL that they leave open. No test can catch
 any of the three.
+
+The draw of release 1.3
+-----------------------
+
+Sign-off's mutant check in the release run of commit d1b4ed3 drew from the
+RTL of release 1.3. The walker's new lines moved the engine's survivors to
+``rtl/pws_repack_engine.sv`` line 733 (mutant 93) and line 615 (mutant 97),
+and ``make formal`` takes its engine mutants from those lines. The design's
+bench caught 28 of 30 in the whole draw and 17 of 20 in the control draw,
+and the survivors of the control draw are 93, 97 and 108 again. ``make
+formal`` holds on that RTL, so the reasoning above stands for all three.

@@ -45,8 +45,8 @@ pws_slice,bench_engine_8_refilled_1_payload_bytes_per_cycle,3.7101
 pws_slice,bench_engine_8_refilled_2_payload_bytes_per_cycle,3.7101
 pws_slice,bench_engine_8_refilled_3_payload_bytes_per_cycle,3.7101
 pws_slice,bench_engine_8_refilled_4_payload_bytes_per_cycle,3.7101
-pws_slice,bench_engine_bytes_per_cycle,8.8085
-pws_slice,bench_engine_payload_bytes_per_cycle,8.1702
+pws_slice,bench_engine_bytes_per_cycle,8.9032
+pws_slice,bench_engine_payload_bytes_per_cycle,8.2581
 pws_slice,bench_idle_end_ns,7804.42
 pws_slice,bench_idle_start_ns,5806.42
 pws_slice,bench_insert_125_128_packets_per_cycle,0.3333
@@ -56,16 +56,16 @@ pws_slice,bench_load_start_ns,1372.34
 pws_slice,bench_packets_125_per_cycle,0.3333
 pws_slice,bench_packets_per_cycle,0.5
 pws_slice,bench_repack_bytes_per_cycle,4.5579
-pws_slice,cell_area_um2,17534.9
+pws_slice,cell_area_um2,17626.1
 pws_slice,core_area_um2,87703.1
 pws_slice,die_area_um2,89005.3
 pws_slice,excepted_endpoints,546
 pws_slice,exceptions,20
-pws_slice,hold_slack_ns,0.006952
+pws_slice,hold_slack_ns,0.006951
 pws_slice,max_delays_ns,11.2407
 pws_slice,period_ns,0.7407
-pws_slice,power_mw,111.792
-pws_slice,setup_slack_ns,0.003981
-pws_slice,synth_cells,79950
-pws_slice,timed_endpoints,125666
-pws_slice,wire_length_um,1.15128e+06
+pws_slice,power_mw,111.596
+pws_slice,setup_slack_ns,0.009303
+pws_slice,synth_cells,79000
+pws_slice,timed_endpoints,125686
+pws_slice,wire_length_um,1.14147e+06
