@@ -159,3 +159,16 @@ checks of both modes, the four-state check, the check of the hand-off views,
 ``make engine-rates`` and ``make bench-more`` with ``engine_long_payloads``.
 ``make bench-misses`` fails on the listed misses, as it must, with four
 engines at 6.21 to 6.25 bytes a cycle each. The run took 78 minutes.
+
+In the same checkout, ``signoff run signoff/pws_slice.toml --release``
+then applied sign-off's release bars to run 31, in which the extra bench
+counts for neither coverage nor mutants, and compared its figures with
+``runs/signoff.csv``::
+
+  PASS  record       37 of 37 items passed, 0 s
+  SIGNOFF PASS pws_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+By the design's own bench, mutants 11 and 21 survive in the whole draw and
+93, 97 and 108 in the control draw, the same five as in release 1.2, all as
+described in the record Proofs on surviving mutants. ``make ci`` in a clean
+clone of the documents' commit 9bfff79 passed in 28 minutes.
