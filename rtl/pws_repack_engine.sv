@@ -338,23 +338,28 @@ module pws_repack_engine
     start_width <= start ? ch_width[pick_after_start] : ch_width[pick_standing];
   end
 
-  // Cycles that a full read queue has cost the walker. Each is made up by a 16-byte op without
-  // its skip cycle, so that the walker keeps 8 bytes a cycle over the row writes of a long
-  // incoming payload, which hold every macro for up to 16 cycles.
-  logic [4:0] walk_lag;
+  // Cycles that the walker has lost while a channel holds data: a cycle held on a full read
+  // queue, and a cycle in which a fill could start but does not, because the staging slots or
+  // the packet ring are taken or the pick has gone stale. Each is made up by a 16-byte op
+  // without its skip cycle, so that the walker keeps 8 bytes a cycle on average over row
+  // writes and staging waits. Writing the whole buffer takes 256 cycles of row writes, and
+  // nine bits leave as much again for staging waits.
+  logic [8:0] walk_lag;
   logic       walk_stall;
+  logic       walk_start_lost;
   logic       walk_catch_up;
 
   assign walk_stall = walk_active && !walk_skip && !walk_kill && (queue_count == COUNT_BITS'(QUEUE_DEPTH));
+  assign walk_start_lost = (!walk_active || walk_handover) && start_valid && (ch_ready != '0) && !start;
   assign walk_catch_up = emit && two && !fill_end && (walk_lag != '0);
 
   always_ff @(posedge clk) begin
     if (reset)
       walk_lag <= '0;
-    else if (walk_stall && (walk_lag != '1))
-      walk_lag <= walk_lag + 5'd1;
+    else if ((walk_stall || walk_start_lost) && (walk_lag != '1))
+      walk_lag <= walk_lag + 9'd1;
     else if (walk_catch_up)
-      walk_lag <= walk_lag - 5'd1;
+      walk_lag <= walk_lag - 9'd1;
   end
 
   always_ff @(posedge clk) begin

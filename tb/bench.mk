@@ -12,7 +12,8 @@ BENCH_TB ?= $(shell $(BENCH_JSON) '" ".join(d["bench"]["files"])' 2>/dev/null ||
 BENCH_PERIOD ?= $(shell $(BENCH_JSON) 'd["clocks"][0]["period_ns"]' 2>/dev/null || echo 0.7407)
 BENCH_MODELS := tb/models/ICGx2_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv tb/models/fakeram7_2048x39.sv tb/models/fakeram_256x128.sv
 
-.PHONY: bench bench-build bench-misses bench-misses-one bench-misses-engines bench-more engine-rates xcheck xcheck-noreset
+.PHONY: bench bench-build bench-misses bench-misses-one bench-misses-engines bench-more bench-engines engine-rates xcheck \
+	xcheck-noreset
 
 bench-build: $(BENCH_OBJ)/pws_tb
 
@@ -71,9 +72,13 @@ engine-rates: $(BENCH_OBJ)/pws_tb
 	$(call bench_list,$(ENGINE_RATES),$(BENCH_BUILD)/rates)
 
 # Runs beside sign-off's twelve: engine numbers in the RFC 4385 space from a stored tx_next of 0
-# and across the wrap, control-word inserts at the top of the length range, and one engine's
-# 8 bytes a cycle while incoming payloads of 512 to 1024 bytes refill its ring
-BENCH_MORE = +test=seq_zero,+test=insert_length,+test=engine_long_payloads
+# and across the wrap, control-word inserts at the top of the length range, one engine's 8 bytes
+# a cycle while incoming payloads of 512 to 1024 bytes refill its ring one at a time, and while
+# 1024-byte payloads refill it in rounds of 2 to 4 back to back, in one channel or spread over
+# two or four
+ENGINE_BURSTS = $(foreach b,2 3 4,+test=engine_bursts +burst=$(b),) \
+	+test=engine_bursts +burst=4 +burst_channels=2,+test=engine_bursts +burst=4 +burst_channels=4
+BENCH_MORE = +test=seq_zero,+test=insert_length,+test=engine_long_payloads,$(ENGINE_BURSTS)
 bench-more: $(BENCH_OBJ)/pws_tb
 	$(call bench_list,$(BENCH_MORE),$(BENCH_BUILD)/more)
 
@@ -121,6 +126,13 @@ bench-misses-one: $(BENCH_OBJ)/pws_tb
 bench-misses-engines: $(ENGINES_OBJ)/pws_tb
 	$(call bench_list,$(ENGINES_MISSES),$(ENGINES_BUILD)/misses,$(ENGINES_OBJ)/pws_tb)
 
+# Two and three engines of the slice built with four, each converting one channel refilled by
+# 1024-byte payloads, must each keep 8 bytes a cycle; three with rings of four and of five slots.
+ENGINES_MORE = +test=four_engines +rate_engines=2,+test=four_engines +rate_engines=3,\
+	+test=four_engines +rate_engines=3 +rate_slots=5
+bench-engines: $(ENGINES_OBJ)/pws_tb
+	$(call bench_list,$(ENGINES_MORE),$(ENGINES_BUILD)/more,$(ENGINES_OBJ)/pws_tb)
+
 # four-state check that no control output is unknown after reset; the simulator comes from tools/
 XCHECK_FILES = $(BENCH_MODELS) $(BENCH_RTL) tb/pws_xcheck_tb.sv
 
@@ -141,4 +153,4 @@ xcheck-noreset:
 	  echo "xcheck-noreset: the check passed with resets that never arrive"; exit 1; \
 	else echo "xcheck-noreset: unknown outputs seen, as they must be"; fi
 
-CI_TARGETS += engine-rates bench-more xcheck
+CI_TARGETS += engine-rates bench-more bench-engines xcheck

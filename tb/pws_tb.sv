@@ -2334,8 +2334,9 @@ module pws_tb;
   // when none of its packets waits at the ingress and its ring has a free slot. We count a slot
   // free only once the egress has sent all of its payload, which is later than the engine hands
   // it back, so the ring never refuses a packet. Each engine's rate is taken over its packets
-  // in a window of 12,000 cycles, after its first eight. The buffer carries at most 32 payload
-  // bytes a cycle, so each engine is held to min(8, 32 / engines).
+  // in a window of 12,000 cycles, after its first eight. Each ring has +rate_slots slots of 16
+  // rows (4, or 3 beside more than four engines). The buffer carries at most 32 payload bytes a
+  // cycle, so each engine is held to min(8, 32 / engines).
   task automatic test_four_engines();
     int used;
     int slots;
@@ -2358,7 +2359,8 @@ module pws_tb;
       fail($sformatf("the run needs %0d engines, the slice has %0d", used, engines));
       used = engines;
     end
-    slots = used > 4 ? 3 : 4;
+    if (!$value$plusargs("rate_slots=%d", slots))
+      slots = used > 4 ? 3 : 4;
     for (int e = 0; e < used; e++) begin
       setup_channel(e, 0, 128, 32, 16 * slots * e, slots, 0, 1, 16'($urandom()));
       add_segment(10 + e, 30 + e, 2'd2, 1, 1, 1, 1, 1, e, 0);
@@ -2468,6 +2470,96 @@ module pws_tb;
       drain();
       host_check(ADDR_CHANNELS + 20'(32 * i + 'h18));
     end
+  endtask
+
+  // One engine converts 1024-byte incoming payloads with an RTP header to 256-byte outgoing
+  // payloads without one, on +burst_channels channels (1, 2 or 4) that share 16 slots of 16
+  // rows. The source works in rounds of +burst payloads, spread evenly over the channels: once
+  // every channel's ring has room for its share and none of the source's packets waits at the
+  // ingress, it offers the round back to back, channel by channel. A slot counts as free once
+  // the egress has sent all of its payload, so the ring never runs dry and never refuses a
+  // packet. The engine must keep 8 bytes a cycle over a whole number of rounds, about 8,500
+  // cycles, after its first 96 engine packets.
+  task automatic test_engine_bursts();
+    int burst;
+    int spread;
+    int share;
+    int slots;
+    int per_round;
+    int count;
+    int first;
+    real rate;
+    longint start;
+    longint sent[int];
+    longint starts[$];
+    pws_packet waiting;
+    pws_packet packet;
+    bit room;
+    start_run();
+    if (!$value$plusargs("burst=%d", burst))
+      burst = 4;
+    if (!$value$plusargs("burst_channels=%d", spread))
+      spread = 1;
+    if (burst < 1 || spread < 1 || 16 % spread != 0 || burst % spread != 0 || burst / spread > 16 / spread - 1) begin
+      fail($sformatf("a burst of %0d payloads cannot be spread over %0d channels of one engine", burst, spread));
+      return;
+    end
+    share = burst / spread;
+    slots = 16 / spread;
+    for (int c = 0; c < spread; c++) begin
+      setup_channel(0, c, 128, 32, 16 * slots * c, slots, 0, 1, 16'($urandom()));
+      add_segment(10 + c, 30 + c, 2'd2, 1, 1, 1, 1, 1, 0, c);
+      sent[c] = 0;
+      channel_payload_bytes[c] = 0;
+    end
+    per_round = 4 * burst;
+    count = per_round * ((266 + per_round / 2) / per_round);
+    first = 96;
+
+    step($sformatf("one engine, rounds of %0d 1024-byte payloads over %0d channels, 256-byte payloads out",
+                   burst, spread));
+    start = core_cycle;
+    waiting = null;
+    forever begin
+      starts.delete();
+      for (int c = 0; c < spread; c++)
+        if (channel_starts.exists(c))
+          foreach (channel_starts[c][k])
+            starts.push_back(channel_starts[c][k]);
+      if (starts.size() > first + count || core_cycle - start > 40000)
+        break;
+      room = 1;
+      if (waiting != null)
+        room = waiting.cycle_in >= 0;
+      for (int c = 0; c < spread; c++)
+        if (sent[c] - channel_payload_bytes[c] > 1024 * (slots - share))
+          room = 0;
+      if (room)
+        for (int c = 0; c < spread; c++)
+          for (int p = 0; p < share; p++) begin
+            packet = stimulus.tdm_packet(10 + c);
+            packet.cycle_in = -1;
+            send(packet, 0);
+            waiting = packet;
+            sent[c] += 1024;
+          end
+      wait_core(1);
+    end
+
+    starts.sort();
+    if (starts.size() <= first + count) begin
+      fail($sformatf("only %0d engine packets left in %0d cycles, the window needs %0d",
+                     starts.size(), core_cycle - start, first + count + 1));
+      rate = 0.0;
+    end else
+      rate = 256.0 * count / real'(starts[first + count] - starts[first]);
+    print_figure($sformatf("engine_bursts_%0d_over_%0d_channels_payload_bytes_per_cycle", burst, spread), rate);
+    if (rate < 8.0 - 0.0001)
+      fail($sformatf("an engine moved %0.4f payload bytes per cycle from rounds of %0d 1024-byte payloads over %0d channels, expected 8",
+                     rate, burst, spread));
+    drain();
+    for (int c = 0; c < spread; c++)
+      host_check(ADDR_CHANNELS + 20'(32 * c + 'h18));
   endtask
 
   // ------------------------------------------------------------------
@@ -4128,6 +4220,7 @@ module pws_tb;
       "engine_sizes_small": engine_sizes(0, sizes_only);
       "four_engines": test_four_engines();
       "engine_long_payloads": test_engine_long_payloads();
+      "engine_bursts": test_engine_bursts();
       "idle_clocks": test_idle_clocks();
       "filler": test_filler();
       "buffer": test_buffer();
