@@ -343,7 +343,9 @@ module pws_repack_engine
   // the packet ring are taken or the pick has gone stale. Each is made up by a 16-byte op
   // without its skip cycle, so that the walker keeps 8 bytes a cycle on average over row
   // writes and staging waits. Writing the whole buffer takes 256 cycles of row writes, and
-  // nine bits leave as much again for staging waits.
+  // nine bits leave as much again for staging waits. Once no channel holds data and the walker
+  // is idle, the engine has caught up with its input and the count starts again from zero, so
+  // cycles lost where the start slots bind never speed up later traffic.
   logic [8:0] walk_lag;
   logic       walk_stall;
   logic       walk_start_lost;
@@ -354,7 +356,7 @@ module pws_repack_engine
   assign walk_catch_up = emit && two && !fill_end && (walk_lag != '0);
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || (!walk_active && (ch_ready == '0)))
       walk_lag <= '0;
     else if ((walk_stall || walk_start_lost) && (walk_lag != '1))
       walk_lag <= walk_lag + 9'd1;
