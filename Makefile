@@ -344,7 +344,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/final_summary.txt
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(BUILD)/final.def SCAN_SIM=build/scan_sim/final || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory equiv check-route xcheck || failed="$$failed equiv-route-xcheck"; \
 	$(MAKE) --no-print-directory views views-check || failed="$$failed views"; \
-	$(MAKE) --no-print-directory engine-rates bench-more || failed="$$failed bench-runs"; \
+	$(MAKE) --no-print-directory engine-rates bench-more bench-engines || failed="$$failed bench-runs"; \
 	$(MAKE) --no-print-directory bench-misses || failed="$$failed bench-misses"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
