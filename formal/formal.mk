@@ -14,7 +14,7 @@ EXTRACT_MUTATE = python3 formal/mutate.py rtl/pws_extract.sv --rename pws_extrac
 # Mutant 97 of the engine holds the dead term of request_next_valid at 1. Late clear is the
 # engine with an op still assured when a clear of its channel comes in the cycle of its pop, and
 # late clear dead is the same with mutant 97 on top.
-ENGINE_DEAD = python3 formal/mutate.py --rename pws_repack_engine:pws_repack_engine_mutant --line 620 \
+ENGINE_DEAD = python3 formal/mutate.py --rename pws_repack_engine:pws_repack_engine_mutant --line 622 \
 	--old 'entry_assured[mark_following] && !entry_dead[mark_following];' \
 	--new "entry_assured[mark_following] && 1'b1;"
 
@@ -28,7 +28,7 @@ formal-mutants:
 		--old 's1_label_offset <= label_offset;' --new 's1_label_offset <= s1_label_offset;'
 	@$(ENGINE_DEAD) rtl/pws_repack_engine.sv $(FORMAL_MUTANTS)/engine_dead.sv
 	@python3 formal/mutate.py rtl/pws_repack_engine.sv $(FORMAL_MUTANTS)/engine_late_clear.sv \
-		--rename pws_repack_engine:pws_repack_engine --line 466 \
+		--rename pws_repack_engine:pws_repack_engine --line 468 \
 		--old 'assign pop_kept = pop && !queue_killed[0] && !cleared(queue[0].channel, clear_valid, config_channel_select);' \
 		--new 'assign pop_kept = pop && !queue_killed[0];'
 	@$(ENGINE_DEAD) $(FORMAL_MUTANTS)/engine_late_clear.sv $(FORMAL_MUTANTS)/engine_late_clear_dead.sv
