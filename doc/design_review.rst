@@ -21,7 +21,9 @@ review but by a probe run, a copy of the testbench's ``random`` run with
 interface document after release 1.1. DR-37 to DR-40 are the review of a
 change to the scheduler and the FIFO exit for four engines, made before its
 RTL by working the four-engine case and backpressure through it, with the
-cases that its trial RTL found. The fix column gives
+cases that its trial RTL found. DR-41 was found against the requirements
+after release 1.3, by runs of long incoming payloads back to back and of
+three engines side by side. The fix column gives
 the design as it now stands in the specification, so a later finding can
 change the fix of an earlier one.
 
@@ -456,11 +458,28 @@ bounded, and minor where the plan was unclear or a rare case misbehaves.
        walker makes six to eight ops in them and its read queue held six,
        and the walker never made up the cycles it then waited. At four
        engines 32 bytes a cycle also needs every macro in every cycle.
-     - The walker counts the cycles in which a full read queue holds it, up
-       to 31, and makes up each with a 16-byte op that has no skip cycle
-       after it. One engine moves 8.00 from 512 to 1,024-byte payloads, two
-       and three 7.76 each, four 6.2 (listed). A read queue of sixteen ops
-       also gave one engine 8.00, but its 352 registers did not fit the
-       frozen outline (run 27).
+     - The walker counts the cycles that it loses while a channel holds
+       data, up to 511, and makes up each with a 16-byte op that has no skip
+       cycle after it (DR-41). One engine moves 8.00 from 512 to 1,024-byte
+       payloads, two and three 8.00 to 8.09 each, four 6.2 (listed). A read
+       queue of sixteen ops also gave one engine 8.00, but its 352 registers
+       did not fit the frozen outline (run 27).
      - ``engine_long_payloads`` (``make bench-more``), 7.84, 7.73 and 7.64 at
        768, 896 and 1,024 bytes before the fix
+   * - DR-41
+     - moderate
+     - With release 1.3's walker, which counted only cycles on a full read
+       queue and up to 31, one engine refilled by 1,024-byte payloads in
+       rounds of two, three and four back to back moved 7.94, 7.92 and 7.73
+       bytes a cycle against 8, and 7.73 with the four spread over two or
+       four channels. The count stopped at 31, and it left out the cycles
+       in which the next fill was held after a fill ended, while the packets
+       ahead held the staging slots. Two engines side by side moved 7.76
+       and 7.77, three 7.76 each, and three with rings of five slots 7.73.
+     - The walker counts every cycle that it loses while a channel holds
+       data: on a full read queue, and where a fill could start but is held
+       by the staging slots, the packet ring or a stale pick. The count stops
+       at 511 and starts again from zero once the walker is idle and no
+       channel holds data. Every case above moves 8.00 to 8.09.
+     - ``engine_bursts`` (``make bench-more``) and ``make bench-engines``,
+       each failing with release 1.3's RTL

@@ -7,16 +7,16 @@ pipeline's parser on the west and its traffic manager on the east, and
 answers the host on the south. The copies are identical and exchange no
 signals with each other.
 
-The figures in these notes are those of release 1.3, run 31, the routed
+The figures in these notes are those of release 1.4, run 33, the routed
 layout in ``build/pws_slice/final.odb``, and each names the command that
-gives it again. Run 31 lays out the current RTL from synthesis in the
+gives it again. Run 33 lays out the current RTL from synthesis in the
 outline fixed at RTL freeze. A clean-checkout ``make signoff
-SIGNOFF_FLAGS=--record`` of commit d1b4ed3 built it and gave SIGNOFF PASS,
+SIGNOFF_FLAGS=--record`` of commit d976c14 built it and gave SIGNOFF PASS,
 with 28 checks passed and six not applicable (frozen, antenna, rebuilt,
 levels, faults and record). The same run cut the views, checked them and ran
 the project's target scripts, and sign-off's reports are in
 ``build/pws_slice/signoff_full/``. The figures of the earlier releases are
-kept in the run records Release 1.0, Release 1.1 and Release 1.2.
+kept in the run records Release 1.0, Release 1.1, Release 1.2 and Release 1.3.
 
 Views
 -----
@@ -73,12 +73,12 @@ delays, and compares every port. It fails on a difference over 10 ps, on a
 port missing from either view, and on a report that it cannot read.
 ``make views-check-bad`` feeds it a view with one slowed arc, an abstract
 without one pin and a garbled report, and passes only if the check fails on
-each. On run 31 all ``in_*``, ``out_*``, ``ahb_*``, ``ts_sync`` and scan port agreed
-within 1.0 ps at SS (``ahb_hrdata[20]``) and 0.6 ps at FF. The resets are the
+each. On run 33 all ``in_*``, ``out_*``, ``ahb_*``, ``ts_sync`` and scan port agreed
+within 1.0 ps at SS (``ahb_hrdata[22]``) and 0.6 ps at FF. The resets are the
 exception. The block bounds them by one period from the pin without clock
 latency, and the views turn that bound into a check against the clock pin,
-which credits the clock tree. The views therefore give the resets 298.7 ps
-(SS) and 192.0 ps (FF) more slack than the block has. The top should treat
+which credits the clock tree. The views therefore give the resets 300.7 ps
+(SS) and 193.4 ps (FF) more slack than the block has. The top should treat
 the resets as asynchronous, as described below, and not rely on those arcs.
 
 Outline and pins
@@ -104,8 +104,8 @@ Every signal pin sits on the die edge:
 
 The positions of all ports and straps are in the generated table pws_slice
 pins, which ``make views-pins`` writes from the
-LEF abstract. The abstract of run 31 has the SHA-256 that the table was made
-from (``d1c3767927e5``), so the table holds for release 1.3. No signal uses
+LEF abstract. The abstract of run 33 has the SHA-256 that the table was made
+from (``d1c3767927e5``), so the table holds for release 1.4. No signal uses
 M8 or M9, but the abstract blocks every layer over the whole die, so the top
 routes nothing across a copy.
 
@@ -123,20 +123,19 @@ The IR analysis of sign-off is static, at TT (0.70 V), with the cell power of
 the sustained workload and 4 mW for each 2048x39 macro and 6 mW for each
 256x128 macro (64 mW in all). It feeds each rail over all 33 of its M9
 straps, because the configuration names no feed points, so its figure is the
-block's own drop from its pins to the cells. On run 31 it reads 4.31 mV
-(0.62%) on VDD and 3.83 mV (0.55%) on VSS (``ir/VDD.log``, ``ir/VSS.log``).
-Both worst drops are in the 10 um channel between the SRAMs
-``u_lookup.u_way[2]`` and ``u_lookup.u_way[3]``. On VDD it is at the south
-end of the channel, at ``clkbuf_3_0_0__4150_``, a buffer of the clock tree
-behind the context group's root gate (107.78, 88.83 um). On VSS it is at the
-north edge, at ``u_lookup.u_way[3].u_macro_clock_buffer``, a buffer of the
-clock branch to that SRAM (107.78, 247.86 um). The specification plans
-bumps 50 um apart on the mesh, and that pitch has not been analysed.
+block's own drop from its pins to the cells. On run 33 it reads 4.76 mV
+(0.68%) on VDD and 4.57 mV (0.65%) on VSS (``ir/VDD.log``, ``ir/VSS.log``).
+Both worst drops are at the north edge, in the 10 um channel between the
+SRAMs ``u_lookup.u_way[2]`` and ``u_lookup.u_way[3]``, and both are at
+``u_lookup.u_way[2].u_macro_clock_buffer``, a buffer of the clock branch to
+that SRAM (100.98, 247.59 um on VDD and 100.98, 247.86 um on VSS). The
+specification plans bumps 50 um apart on the mesh, and that pitch has not
+been analysed.
 
 The drops of the two levels add. The specification allows 3% of the supply on
 each rail from the bump to the cells, and planned 2% of it for the block and
-1% for the top. With the block's drop above, the top has 2.38% on VDD and
-2.45% on VSS for its drop between a bump and the block's M9 straps. A bump
+1% for the top. With the block's drop above, the top has 2.32% on VDD and
+2.35% on VSS for its drop between a bump and the block's M9 straps. A bump
 plan that feeds a copy from fewer points than its M9 straps, or feeds two
 copies from one bump, adds drop inside the block as well, which needs a new
 analysis of the block with the bump sites as feed points.
@@ -149,7 +148,7 @@ and the root clock gates placed beside the pin, and reaches the registers
 through trunks on M6 and M7. ``hclk`` and ``ts_clk`` are asynchronous to it
 and feed small trees near their pins. ``scan_clk`` is used only in shift.
 
-.. list-table:: Register clock arrival from an ideal edge at the pin, run 31
+.. list-table:: Register clock arrival from an ideal edge at the pin, run 33
    :header-rows: 1
    :widths: 14 10 14 12 14 12 24
 
@@ -162,65 +161,65 @@ and feed small trees near their pins. ``scan_clk`` is used only in shift.
      - timing view, ps
    * - ``core_clk``
      - SS
-     - 311.6
-     - 331.9
-     - 357.7
-     - 46.1
-     - 257.2 to 366.2
+     - 308.6
+     - 324.2
+     - 349.8
+     - 41.2
+     - 242.5 to 358.3
    * - ``core_clk``
      - FF
-     - 199.9
-     - 214.4
-     - 233.6
-     - 33.7
-     - 179.5 to 238.1
+     - 198.4
+     - 211.0
+     - 231.0
+     - 32.6
+     - 166.7 to 236.5
    * - ``hclk``
      - SS
-     - 316.8
-     - 320.3
-     - 327.7
-     - 10.9
-     - 310.8 to 333.4
+     - 321.4
+     - 323.9
+     - 328.9
+     - 7.5
+     - 316.0 to 333.9
    * - ``hclk``
      - FF
-     - 201.0
      - 204.4
-     - 211.7
-     - 10.7
-     - 198.1 to 214.6
+     - 206.8
+     - 211.5
+     - 7.1
+     - 201.6 to 213.9
    * - ``ts_clk``
      - SS
-     - 343.7
-     - 344.7
-     - 345.6
-     - 1.9
-     - 337.4 to 351.3
+     - 330.5
+     - 331.0
+     - 331.5
+     - 1.0
+     - 324.7 to 336.8
    * - ``ts_clk``
      - FF
-     - 217.7
-     - 218.8
-     - 220.1
-     - 2.4
-     - 214.7 to 222.8
+     - 207.8
+     - 208.8
+     - 209.6
+     - 1.8
+     - 205.1 to 212.2
 
 The arrivals are those of the registers, from ``make views-check``
 (``build/views_check/block_*_clocks.tsv``), and the skew is the latest less
 the earliest. The last column is the timing views' rising
 ``min_clock_tree_path`` and ``max_clock_tree_path`` at zero input slew.
 These include the SRAM macros, which the tree clocks early on purpose. The
-macros are clocked 26.1 to 68.3 ps before the registers' mean at SS (``make
+macros are clocked 23.2 to 75.6 ps before the registers' mean at SS (``make
 clock-offsets``), against a limit of 100 ps. The generated table Scheduled
 clock offsets gives each macro's offset at SS and FF and what it buys. At FF
-every macro but ``u_context.u_mutable[0].u_macro`` is early as well, by up
-to 31.3 ps. That one is clocked 0.8 ps after the registers' mean at FF, and
-each macro keeps at least 9.7 ps of hold slack as built.
+every macro but ``u_lookup.u_way[0].u_macro`` is early as well, by up
+to 40.9 ps. That one is clocked 3.8 ps after the registers' mean at FF, and
+each macro keeps at least 10.2 ps of hold slack as built.
 
-The ``BUFx4`` driver that the block's SDC puts on the pin adds 8.6 to 10.1 ps
+The ``BUFx4`` driver that the block's SDC puts on the pin adds 8.6 to 10.0 ps
 to each arrival at SS and 4.0 to 4.6 ps at FF. With it the flow's final
 report (``build/pws_slice/reports/final_summary.txt``) reads these register
 arrivals:
 
-.. list-table:: Register clock arrival with the SDC's driver on the pin, run 31
+.. list-table:: Register clock arrival with the SDC's driver on the pin, run 33
    :header-rows: 1
    :widths: 14 10 14 12 14 12 24
 
@@ -233,61 +232,61 @@ arrivals:
      - sign-off mean, ps
    * - ``core_clk``
      - SS
-     - 321.7
-     - 342.0
-     - 367.8
-     - 46.1
-     - 342.2
+     - 318.5
+     - 334.2
+     - 359.7
+     - 41.2
+     - 334.4
    * - ``core_clk``
      - FF
-     - 204.5
-     - 219.0
-     - 238.2
-     - 33.7
-     - 219.0
+     - 203.0
+     - 215.5
+     - 235.6
+     - 32.6
+     - 215.6
    * - ``hclk``
      - SS
-     - 325.4
-     - 329.0
-     - 336.3
-     - 10.9
-     - 329.6
+     - 330.0
+     - 332.5
+     - 337.6
+     - 7.6
+     - 333.0
    * - ``hclk``
      - FF
-     - 205.0
      - 208.4
-     - 215.7
-     - 10.7
-     - 208.7
+     - 210.8
+     - 215.5
+     - 7.1
+     - 211.0
    * - ``ts_clk``
      - SS
-     - 352.4
-     - 353.5
-     - 354.4
-     - 2.0
-     - 354.1
+     - 339.2
+     - 339.8
+     - 340.3
+     - 1.0
+     - 340.1
    * - ``ts_clk``
      - FF
-     - 221.7
-     - 222.8
-     - 224.1
-     - 2.4
-     - 223.1
+     - 211.9
+     - 212.8
+     - 213.7
+     - 1.8
+     - 213.0
 
 The last column is sign-off's mean register arrival (``clock_arrival_*`` in
 ``report.json``, the mean of the register sinks in ``timing/func/SS/sta.tsv``
-and ``timing/func/FF/sta.tsv``). It lies up to 0.6 ps over the flow's
+and ``timing/func/FF/sta.tsv``). It lies up to 0.5 ps over the flow's
 figures. ``make clock-skew`` reads the same ``core_clk`` skew at SS, against
 its limit of 60 ps. ``make insertion-delay`` takes the same latest register,
-``u_context.s6_length[4]`` in the segment-context stage, against its limit
-of 380 ps (395.7 ps with the late derate). Both are met with 12 to 14 ps to
-spare.
+``u_lookup.u_way[0].write_data_q[6]``, a write-data register of the first
+lookup way's SRAM, against its limit of 380 ps (387.3 ps with the late
+derate). Both are met with 19 to 20 ps to spare.
 
 The block's port budgets count from the mean register arrival, so the
 insertion delay cancels when the neighbours' registers are clocked together
 with the slice's. The chip's tree should therefore deliver ``core_clk`` to
 each copy's pin earlier than to the parser's and traffic manager's registers
-by the mean insertion delay, 332 ps at SS and 214 ps at FF. A tree that is
+by the mean insertion delay, 324 ps at SS and 211 ps at FF. A tree that is
 balanced at SS and scales differently to FF moves the neighbours' edges
 against the slice's by the difference.
 
@@ -295,7 +294,7 @@ The timing card launches ``ts_sync`` with ``ts_clk``, so its budget counts
 from the ``ts_clk`` pin and the two must be routed together. ``hclk`` needs
 no alignment with ``core_clk``. Its budgets count from the mean arrival of
 the ``hclk`` registers, so the fabric's registers should be clocked that much
-after the slice's ``hclk`` pin, 320 ps at SS.
+after the slice's ``hclk`` pin, 324 ps at SS.
 
 Port timing
 -----------
@@ -354,13 +353,12 @@ scheduler's registers ``u_ingress.ready``, ``u_ingress.marker_last`` and
 ``u_ingress.marker_slot`` within its 330 ps budget. The host slot is served
 ahead of markers, so ``out_ready`` does not reach ``u_ingress.host_slot``.
 Sign-off's timing report lists the worst path of each register
-(``timing/func/SS/sta.tsv``). At SS the worst paths into ``u_ingress.ready``
-and ``u_ingress.marker_last`` come from ``out_ready``, with 45.4 ps and
-39.3 ps of slack, and these two are the tightest of the paths it lists from
-``out_ready``. The worst path into ``u_ingress.marker_slot`` comes from
-``in_valid``, with 68.7 ps. The skid register's valid flop
-(``u_egress.skid_valid``) keeps 72.9 ps from ``out_ready``, and the egress
-register keeps at least 59.9 ps (``u_egress.egress[43]``).
+(``timing/func/SS/sta.tsv``). At SS the worst path into each of the three
+scheduler registers comes from ``in_eop``, with 45.0 ps of slack into
+``u_ingress.ready``, 34.1 ps into ``u_ingress.marker_last`` and 81.4 ps into
+``u_ingress.marker_slot``. Of the paths it lists from ``out_ready``, the
+tightest ends at the egress register, with 57.7 ps (``u_egress.egress[196]``),
+and the skid register's valid flop (``u_egress.skid_valid``) keeps 61.0 ps.
 The earliest arrival of ``out_ready`` is set by the egress register.
 
 The timing views give the same timing counted from the clock edge at the
@@ -370,7 +368,7 @@ included (``build/views_check/top_*.rpt``). An input must arrive by the
 latest time and must not change before the earliest. An output changes
 between its two clock-to-output times.
 
-.. list-table:: Port timing of the views from the clock pin, run 31
+.. list-table:: Port timing of the views from the clock pin, run 33
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -380,42 +378,42 @@ between its two clock-to-output times.
      - FF, ps
    * - ``in_*`` inputs
      - latest, earliest arrival
-     - 759.9, 292.3
-     - 771.8, 198.1
+     - 727.0, 292.6
+     - 759.2, 197.2
    * - ``in_ready``
      - clock to output
-     - 498.5 to 586.3
-     - 303.4 to 347.2
+     - 499.3 to 576.4
+     - 300.9 to 346.2
    * - ``out_*`` outputs
      - clock to output
-     - 405.7 to 660.4
-     - 250.3 to 398.0
+     - 405.6 to 589.0
+     - 251.4 to 351.2
    * - ``out_ready``
      - latest, earliest arrival
-     - 742.5, 244.5
-     - 747.9, 174.3
+     - 748.8, 251.1
+     - 761.9, 174.5
    * - ``ahb_*`` inputs
      - latest, earliest arrival
-     - 1,809.1, 192.6
-     - 2,218.0, 145.3
+     - 2,019.3, 194.9
+     - 2,311.6, 147.8
    * - ``ahb_*`` outputs
      - clock to output
-     - 458.5 to 814.9
-     - 268.2 to 444.1
+     - 431.2 to 808.0
+     - 255.3 to 442.2
    * - ``ts_sync``, from ``ts_clk``
      - latest, earliest arrival
-     - 6,493.8, -230.8
-     - 7,336.9, -46.8
+     - 6,826.4, -261.7
+     - 7,487.5, -55.2
 
-For example, at SS the mean ``core_clk`` arrival is 331.9 ps, so the ingress
-data may arrive until 759.9 - 331.9 = 428.0 ps after the common edge
-(``in_valid`` binds), which leaves 98.0 ps over the 330 ps budget. On the hold
-side the data may change no earlier than 39.6 ps before the common edge at SS
-(292.3 - 331.9), and 16.3 ps before it at FF (198.1 - 214.4). The ingress
+For example, at SS the mean ``core_clk`` arrival is 324.2 ps, so the ingress
+data may arrive until 727.0 - 324.2 = 402.8 ps after the common edge
+(``in_eop`` binds), which leaves 72.8 ps over the 330 ps budget. On the hold
+side the data may change no earlier than 31.6 ps before the common edge at SS
+(292.6 - 324.2), and 13.8 ps before it at FF (197.2 - 211.0). The ingress
 hold margin is therefore small. A parser whose clock runs ahead of the
 slice's registers by more than its own shortest clock-to-output and wire and
 that margin breaks hold at the slice. In the same way ``ts_sync`` may
-change no earlier than 46.8 ps before the ``ts_clk`` edge at the pins at FF.
+change no earlier than 55.2 ps before the ``ts_clk`` edge at the pins at FF.
 
 Scan
 ----
@@ -424,7 +422,7 @@ There are 18 scan chains, each within one clock tree. In the shift mode
 ``scan_mode`` routes ``scan_clk`` through the three clock muxes, and all
 chains shift together at up to 100 MHz.
 
-.. list-table:: Scan chains, run 31
+.. list-table:: Scan chains, run 33
    :header-rows: 1
    :widths: 14 22 16 48
 
@@ -446,10 +444,10 @@ chains shift together at up to 100 MHz.
      - 133
      - among the timing-card pins
 
-The chains hold 30,554 flops, so a load takes 1,883 ``scan_clk`` cycles.
+The chains hold 30,558 flops, so a load takes 1,883 ``scan_clk`` cycles.
 ASAP7's scan flop has only an inverted output, so the data inverts along a
 chain. ``flow/scan_stitch.tcl`` builds the chains and prints their lengths.
-``make scan-sim`` shifted the routed netlist of run 31 for 2,395 ``scan_clk``
+``make scan-sim`` shifted the routed netlist of run 33 for 2,395 ``scan_clk``
 cycles at 10 ns, without cell delays, and every chain passed. In shift,
 ``scan_in`` and ``scan_out`` are timed at 4,000 ps in and out against the
 mean ``scan_clk`` arrival, which is the tester's 40% of the period.
@@ -459,15 +457,15 @@ sign-off does not time their changes and the layout tool's repair sees no
 slew on their nets. Sign-off's electrical check still judges that slew, so
 the routed repair stage makes each buffer that ``scan_mode`` reaches through
 buffers alone at least a ``BUFx8``, and each such buffer of ``scan_en`` at
-least a ``BUFx4``. On run 31 it sized up 1 buffer on ``scan_mode`` and 644
+least a ``BUFx4``. On run 33 it sized up 1 buffer on ``scan_mode`` and 1,003
 on ``scan_en``. ``scan_en`` drives every scan flop and every clock gate
 through the block's own buffer tree. ``make views-scan-en`` times it in the
-shift mode with ``scan_en`` free. On run 31 it reaches the 30,624
-scan-enable pins of the flops and clock gates from 217.2 to 1,429.4 ps after
-the pin at SS, and from 111.7 to 726.3 ps at FF. Against a rising
+shift mode with ``scan_en`` free. On run 33 it
+reaches the 30,628 scan-enable pins of the flops and clock gates from 209.3
+to 3,190.6 ps after the pin at SS, and from 115.0 to 1,600.8 ps at FF. Against a rising
 ``scan_clk`` edge at the pins, and with the SDC's uncertainty, a change of
-``scan_en`` must come at least 166.6 ps (SS) and 132.1 ps (FF) after one edge,
-and at least 1,244.5 ps (SS) and 593.3 ps (FF) before the next. Each copy has its own tree, so the
+``scan_en`` must come at least 160.7 ps (SS) and 122.6 ps (FF) after one edge,
+and at least 2,956.5 ps (SS) and 1,454.1 ps (FF) before the next. Each copy has its own tree, so the
 top only has to bring ``scan_en`` to the four copies inside that window,
 buffered as a tree of its own. ``scan_mode`` changes only between test and
 function.
@@ -559,13 +557,15 @@ The block keeps a hold reserve for flat timing of the chip, which can read
 hold inside a block 4 to 6 ps worse than the block alone. The routed repair
 stage repairs hold against 14 ps of hold uncertainty, 6 ps more than the
 SDC's 8 ps, so that the ends keep about 6 ps of hold at FF. Sign-off's
-least internal hold slack is 6.95 ps at FF in both modes, from
-``u_egress.egress[332]`` to the scan input of ``u_egress.skid[542]``
+least internal hold slack is 7.70 ps at FF in both modes, from
+``u_repack.u_engine[0].u_unit[20].unit_data[12]`` to the scan input of
+``u_repack.u_engine[0].u_unit[0].unit_data[44]``
 (``timing/func/FF/sta.tsv``, ``timing/shift/FF/sta.tsv``). The flow's final
-report reads 6.9 ps as its least at FF. Sign-off's least hold slack at a
-data input port is 10.8 ps, from ``in_data[375]`` to ``u_ingress.s0_data[375]``
-in the functional mode at FF. The same path keeps 10.2 ps in the shift mode.
-The least at a scan input is 8.9 ps, on ``scan_in[8]`` at FF in the
-functional mode, and 8.2 ps in the shift mode, the least of any port in
-either mode. No other corner has less at a port. The ingress hold margin
-above and the scan inputs are therefore the ones for the top to watch.
+report reads 7.7 ps as its least at FF. Sign-off's least hold slack at a
+data input port is 10.5 ps, from ``in_meta[60]`` to ``u_ingress.s0_meta[60]``
+in the functional mode at FF, the least of any port. The same path keeps
+11.6 ps in the shift mode, the least of any port there. The least at a scan
+input is 11.1 ps, on ``scan_in[13]`` at FF in the functional mode, and
+12.1 ps in the shift mode. No other corner has less at a port. The ingress
+hold margin above and the scan inputs are therefore the ones for the top to
+watch.

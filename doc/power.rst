@@ -11,12 +11,12 @@ data that the cells receive.
 Run and sources
 ---------------
 
-The figures here are those of release 1.3, run 31, the routed layout in
-``build/pws_slice/final.odb`` (SHA-256 ``56f9e873f427``). Run 31 lays out the current RTL from
-synthesis. A clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit d1b4ed3 built it, ran
+The figures here are those of release 1.4, run 33, the routed layout in
+``build/pws_slice/final.odb`` (SHA-256 ``dbf8ad8d0986``). Run 33 lays out the current RTL from
+synthesis. A clean-checkout ``make signoff SIGNOFF_FLAGS=--record`` of commit d976c14 built it, ran
 the whole sign-off on it with SIGNOFF PASS and then ran the project's target scripts on the same
 database. The figures of the earlier releases are kept in the run records Release 1.0,
-Release 1.1 and Release 1.2.
+Release 1.1, Release 1.2 and Release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +38,12 @@ Sustained workload
 ------------------
 
 Sign-off simulates the whole workload run on the final netlist (9,139 ns), from reset through table
-set-up, full load and the idle window, and averages the power over all of it (1,020 nJ over the
+set-up, full load and the idle window, and averages the power over all of it (1,021 nJ over the
 run). To the macros' own power from their views it adds the allowance of the locked limits, 4 mW for
 each 2048x39 macro and 6 mW for each 256x128 macro, which the IR analysis uses. The
 activity comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Sustained workload, run 31
+.. list-table:: Sustained workload, run 33
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -53,15 +53,15 @@ activity comes from a simulation without cell delays, so glitch power is left ou
      - leakage
      - total
    * - standard cells
-     - 15.79
-     - 8.94
-     - 0.13
-     - 24.86
+     - 15.94
+     - 8.86
+     - 0.12
+     - 24.92
    * - macros, from their views (estimate)
      - 20.75
-     - 0.18
+     - 0.20
      - 1.80
-     - 22.74
+     - 22.76
    * - macro allowance (estimate)
      -
      -
@@ -71,12 +71,12 @@ activity comes from a simulation without cell delays, so glitch power is left ou
      -
      -
      -
-     - 111.60
+     - 111.67
 
 The rows are split by instance from ``power/instances.tsv``. Their sums are the figures of
-``report.json``, which gives 36.54 mW internal, 9.12 mW switching and 1.93 mW leakage, and 86.74 mW
-for the macros with their allowance (estimate). Of the standard cells' 24.86 mW, 12.57 mW is
-sequential, 5.83 mW combinational and 6.46 mW in the clock trees.
+``report.json``, which gives 36.69 mW internal, 9.06 mW switching and 1.93 mW leakage, and 86.76 mW
+for the macros with their allowance (estimate). Of the standard cells' 24.92 mW, 12.57 mW is
+sequential, 5.70 mW combinational and 6.64 mW in the clock trees.
 
 Full load and idle
 ------------------
@@ -89,7 +89,7 @@ and no traffic. ``make idle-power`` simulates each window on the routed netlist 
 with the routed parasitics that the flow extracted (``final.spef``, as sign-off extracts them).
 Only the standard cells count towards the idle limit.
 
-.. list-table:: Full load and idle, run 31
+.. list-table:: Full load and idle, run 33
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -99,19 +99,19 @@ Only the standard cells count towards the idle limit.
      - clock (mW)
      - standard cells (mW)
    * - full load
-     - 24.919
-     - 12.325
-     - 12.484
-     - 49.728
+     - 24.927
+     - 12.108
+     - 12.752
+     - 49.788
    * - idle
-     - 0.848
-     - 0.425
-     - 0.758
-     - 2.031
+     - 0.849
+     - 0.322
+     - 0.858
+     - 2.028
 
-Idle standard-cell power is 4.08% of full load, against a limit of 15%. At idle the root gates stop
+Idle standard-cell power is 4.07% of full load, against a limit of 15%. At idle the root gates stop
 every group, and only the ungated branch, the trunk up to the root gates and the small ``hclk`` and
-``ts_clk`` domains are clocked. The macros draw 45.1 mW at full load and 1.8 mW at idle (estimates),
+``ts_clk`` domains are clocked. The macros draw 45.2 mW at full load and 1.8 mW at idle (estimates),
 which is their leakage.
 
 Leakage and threshold voltage
@@ -121,7 +121,7 @@ Leakage is taken from each instance's power in the sign-off run (``power/instanc
 threshold voltage given by the suffix of the cell name. Taps, fill and decap cells leak nothing in
 the kit's views and are left out, and the tie cells are counted.
 
-.. list-table:: Leakage by threshold voltage, run 31
+.. list-table:: Leakage by threshold voltage, run 33
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -131,24 +131,24 @@ the kit's views and are left out, and the tie cells are counted.
      - leakage (uW)
      - share of leakage
    * - RVT
-     - 80,025
-     - 83.7%
-     - 13.6
-     - 10.5%
+     - 76,996
+     - 81.5%
+     - 13.3
+     - 10.8%
    * - LVT
-     - 13,662
-     - 14.3%
-     - 16.1
-     - 12.4%
+     - 15,818
+     - 16.7%
+     - 18.7
+     - 15.2%
    * - SLVT
-     - 1,948
-     - 2.04%
-     - 100.1
-     - 77.2%
+     - 1,698
+     - 1.80%
+     - 91.5
+     - 74.1%
    * - standard cells
-     - 95,635
+     - 94,512
      -
-     - 129.7
+     - 123.5
      -
    * - macros (estimate)
      - 14
@@ -156,9 +156,9 @@ the kit's views and are left out, and the tie cells are counted.
      - 1,804.6
      -
 
-``make slvt-cells`` leaves out the 65 tie cells and reads the same 2.04% (of 95,570 cells), against
+``make slvt-cells`` leaves out the 68 tie cells and reads the same 1.80% (of 94,444 cells), against
 a limit of 25%. Nearly all SLVT cells are buffers of the clock trees and the macro branches
-(1,755 of them drive a clock net of ``final.def``). The others are 138 rebuffers from repair and 55
+(1,626 of them drive a clock net of ``final.def``). The others are 61 rebuffers from repair and 11
 further buffers and gates. The SLVT cells carry about three quarters of the standard-cell leakage,
 and the standard cells' leakage is about 6% of their idle power.
 
@@ -166,11 +166,11 @@ Hold buffers
 ------------
 
 Every stage marks the cells that its hold repair adds with the stage's name. The layout tool's setup
-repair also adds hold buffers where it finds hold misses, and the stage marks those too. On run 31
-the marked cells take 294.6 um2, which is 1.67% of the 17,623.3 um2 of standard cells, against
+repair also adds hold buffers where it finds hold misses, and the stage marks those too. On run 33
+the marked cells take 237.2 um2, which is 1.35% of the 17,557.0 um2 of standard cells, against
 a limit of under 7%. All of them carry the names that hold repair gives its buffers (``hold<N>``).
 
-.. list-table:: Hold buffers by stage, run 31
+.. list-table:: Hold buffers by stage, run 33
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -180,31 +180,31 @@ a limit of under 7%. All of them carry the names that hold repair gives its buff
      - setup repair
      - cells
    * - clock tree
-     - 2,112
-     - 1,192
-     - 54
-     - 3,358
+     - 1,488
+     - 1,010
+     - 49
+     - 2,547
    * - route
-     - 1,111
+     - 1,067
      - 0
-     - 0
-     - 1,111
+     - 21
+     - 1,088
    * - routed repair
-     - 75
+     - 23
+     - 26
      - 0
-     - 0
-     - 75
+     - 49
    * - all
-     - 3,298
-     - 1,192
-     - 54
-     - 4,544
+     - 2,578
+     - 1,036
+     - 70
+     - 3,684
 
 The routed repair stage repairs hold against 14 ps of hold uncertainty in place of the SDC's 8 ps,
 to keep a reserve for flat timing of the chip. Hold repair can also size cells down into slow
 drivers, so the stage then gives each cell that it resized, and whose output slew is over three
-quarters of the limit, its former size back and repairs hold again with buffers. On run 31 no cell
+quarters of the limit, its former size back and repairs hold again with buffers. On run 33 no cell
 was over that mark after hold repair (the stage's log), so none went back and hold was not repaired
-a second time. Most hold buffers are the smallest delay cells (3,307 of the ``hold<N>`` cells in
-``final.def`` are ``HB1xp67``). The hold buffers draw 0.13 mW of the sustained workload's power
+a second time. Most hold buffers are the smallest delay cells (2,726 of the ``hold<N>`` cells in
+``final.def`` are ``HB1xp67``). The hold buffers draw 0.10 mW of the sustained workload's power
 (the ``hold<N>`` instances in sign-off's ``power/instances.tsv``).

@@ -501,10 +501,23 @@ that arrive back to back hold them for four cycles, leave two free and hold
 them for four more. The walker queues up to six reads, so that it goes on at
 8 bytes a cycle through a run of 256-byte payloads. A payload of 768 bytes
 or more holds all four macros for 12 to 16 cycles, in which the walker
-makes six to eight reads, and it then waits on a full queue. The walker
-counts those cycles, up to 31, and makes up each one later with a 16-byte
-op that has no skip cycle after it. An engine therefore keeps 8 bytes a
-cycle on average from incoming payloads of every size.
+makes six to eight reads, and it then waits on a full queue. The walker can
+also finish a fill and find the next one held, because the packets ahead
+still take the staging slots or the packet ring while their gaps wait behind
+the egress debt of the incoming packets. The walker counts every cycle that
+it loses while a channel holds data: each cycle on a full read queue, and
+each cycle in which a fill could start, idle or after a last op of one
+unit, but does not. It makes up each counted cycle later with a 16-byte op
+that has no skip cycle after it. The count stops at 511, and it starts
+again from zero whenever the walker is idle and no channel holds data,
+since the engine has then caught up with its input. Writing the whole
+buffer takes 256 cycles of row writes. In the testbench runs where the
+engine keeps 8 bytes a cycle, the count peaks at 193, when a ring of 16
+slots is filled from empty. It goes higher, up to its stop, only at 8 and
+16-byte outgoing payloads and with four engines, where the start slots or
+the buffer hold the engine below 8 bytes a cycle. An engine therefore keeps
+8 bytes a cycle on average from incoming payloads of every size, one at a
+time or several back to back, in one channel or in several.
 
 A row write uses up to four macros and an engine read uses one, and every
 payload byte is written once and read once. The buffer therefore carries at
@@ -514,12 +527,8 @@ incoming TDM packet's beats although they never reach the egress, the FIFO
 exit passes them and the engine packets one after the other, and a 1,024-byte
 incoming payload holds every macro for 16 cycles in a row. Converting
 1,024-byte to 256-byte payloads, four engines move 6.2 bytes a cycle each
-(24.9 in all), two and three move 7.76 each and one moves 8. Taking a
-repacketized packet's charge back once its descriptor is known, with a second
-lane at the FIFO exit, raised four engines of the earlier walker to 6.4 at
-best and let plain packets leave late after backpressure, so it is not built
-(run record Four engines at 8 bytes a cycle). A fifth engine adds 8 channels
-but no bandwidth.
+(24.9 in all), while one, two and three move 8 each. A fifth engine adds 8
+channels but no bandwidth.
 
 Engine rate
 ~~~~~~~~~~~
@@ -644,12 +653,14 @@ The engine's parts are built as follows.
        may start on the slots of the entry that moves to the send area next.
        Those slots stay busy when that entry moves. The next channel is
        picked for both outcomes of a start, and the start selects one. A
-       cycle lost to a full read queue is made up by a 16-byte op without
-       its skip cycle, for up to 31 lost cycles.
+       cycle lost to a full read queue or to a fill start that is held is
+       made up by a 16-byte op without its skip cycle, for up to 511 lost
+       cycles, counted from zero again once the engine is idle.
      - 13 units in 13 cycles at 104 bytes, 8.0 at 256 bytes; the kept slots
        after the design review; the two picks keep the pick out of the
-       start's path; the made-up cycles keep 8.0 behind the row writes of
-       incoming payloads of 768 bytes and more
+       start's path; the made-up cycles keep 8.0 behind the row writes and
+       the staging waits of long incoming payloads, one at a time or back
+       to back, and for three engines side by side
    * - read queue
      - Six entries. An op of a channel that is cleared while it waits is
        marked and leaves at the head without a read.

@@ -555,6 +555,36 @@ cause, the fix and the figures before and after.
      - 0
      - 17,626
      - 79,000 synthesized (sign-off's count)
+   * - 32
+     - commit 8584b2f, walker counts held fill starts too, up to 511
+     - routed
+     - +1.3
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 17,486
+     - 78,877 synthesized, 93,849 routed
+   * - 33
+     - commit 2de3059, the count starts again from zero at idle
+     - routed
+     - +17.9
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 17,557
+     - 79,510 synthesized, 94,444 routed
+   * - 33, again
+     - release run of commit d976c14 (same final DEF as run 33)
+     - routed, sign-off
+     - +18.0 (sign-off)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 17,560
+     - 79,496 synthesized (sign-off's count)
 
 RTL freeze is declared with the RTL of commit e19b699, routed in run 7:
 76,053 synthesized cells, 17,864 um2 of standard cells after routing, and a
@@ -590,3 +620,4 @@ Records
 * `Four engines at 8 bytes a cycle <four_engines.rst>`_
 * `Release 1.2: a full run of the current RTL <release_1_2.rst>`_ (runs 25 to 29)
 * `Release 1.3: one engine at 8 bytes a cycle behind long incoming payloads <release_1_3.rst>`_ (runs 30 and 31)
+* `Release 1.4: every lost walker cycle made up <release_1_4.rst>`_ (runs 32 and 33)

@@ -192,3 +192,12 @@ Release 1.3 mends the one-engine case in the walker instead, which makes up
 the cycles that a full read queue costs it (run record Release 1.3). With
 it, one engine moves 8.00, two and three 7.76 each and four 6.21 to 6.25
 each, so four engines stay listed.
+
+Release 1.4 has the walker make up every cycle that it loses while a channel
+holds data, also where a fill start is held, and counts up to 511 (run
+record Release 1.4). Two engines then move 8.00 and 8.01, three 8.06 each,
+and three with rings of five slots 8.09 (``make bench-engines``). Four
+engines give the same figures as with release 1.3's RTL, 6.2253, 6.2346,
+6.2346 and 6.2439 (24.94 in all), and stay listed: their walkers' counts
+stand at the stop of 511 for about 2,400 of the 12,000 cycles, because
+the buffer and the egress hold them below 8.

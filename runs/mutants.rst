@@ -289,3 +289,14 @@ and ``make formal`` takes its engine mutants from those lines. The design's
 bench caught 28 of 30 in the whole draw and 17 of 20 in the control draw,
 and the survivors of the control draw are 93, 97 and 108 again. ``make
 formal`` holds on that RTL, so the reasoning above stands for all three.
+
+The draw of release 1.4
+-----------------------
+
+Sign-off's mutant check in the release run of commit d976c14 drew from the
+RTL of release 1.4. The walker's count moved the engine's survivors to
+``rtl/pws_repack_engine.sv`` line 740 (mutant 93) and line 622 (mutant 97),
+and ``make formal`` takes its engine mutants from those lines. The design's
+bench caught 28 of 30 in the whole draw and 17 of 20 in the control draw,
+and the survivors of the control draw are 93, 97 and 108 again. ``make
+formal`` holds on that RTL, so the reasoning above stands for all three.

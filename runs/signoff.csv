@@ -56,16 +56,16 @@ pws_slice,bench_load_start_ns,1372.34
 pws_slice,bench_packets_125_per_cycle,0.3333
 pws_slice,bench_packets_per_cycle,0.5
 pws_slice,bench_repack_bytes_per_cycle,4.5579
-pws_slice,cell_area_um2,17626.1
+pws_slice,cell_area_um2,17559.9
 pws_slice,core_area_um2,87703.1
 pws_slice,die_area_um2,89005.3
 pws_slice,excepted_endpoints,546
 pws_slice,exceptions,20
-pws_slice,hold_slack_ns,0.006951
+pws_slice,hold_slack_ns,0.007704
 pws_slice,max_delays_ns,11.2407
 pws_slice,period_ns,0.7407
-pws_slice,power_mw,111.596
-pws_slice,setup_slack_ns,0.009303
-pws_slice,synth_cells,79000
-pws_slice,timed_endpoints,125686
-pws_slice,wire_length_um,1.14147e+06
+pws_slice,power_mw,111.674
+pws_slice,setup_slack_ns,0.018014
+pws_slice,synth_cells,79496
+pws_slice,timed_endpoints,125702
+pws_slice,wire_length_um,1.12887e+06
