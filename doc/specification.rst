@@ -513,7 +513,8 @@ again from zero whenever the walker is idle and no channel holds data,
 since the engine has then caught up with its input. Writing the whole
 buffer takes 256 cycles of row writes. In the testbench runs where the
 engine keeps 8 bytes a cycle, the count peaks at 193, when a ring of 16
-slots is filled from empty. It goes higher, up to its stop, only at 8 and
+slots is filled from empty (run record Release 1.4, measured once with a
+monitor that is not kept). It goes higher, up to its stop, only at 8 and
 16-byte outgoing payloads and with four engines, where the start slots or
 the buffer hold the engine below 8 bytes a cycle. An engine therefore keeps
 8 bytes a cycle on average from incoming payloads of every size, one at a
